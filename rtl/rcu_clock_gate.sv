@@ -1,0 +1,18 @@
+// Clock gate wrapper
+
+module rcu_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  // Instantiate the kit's latch-based gate with scan enable so that synthesis keeps it
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
