@@ -384,10 +384,12 @@ log are empty, and ingress and egress hold no beat.
 Configuration reaches the core through a handshake. A written value takes
 effect in the core no later than eight ``clk_ring`` periods after its update
 edge, and a status register shows the core's state with the same lag. The
-core applies ``DELAY`` only while no pattern is in either stream. ``RUN``,
-``MASK_DISABLE`` and ``SITE_ENABLE`` are latched when a pattern starts and
-hold for both of its streams. With ``RUN`` clear, the pattern in progress
-finishes and no new one starts. Two ``BIST_START`` writes less than eight
+core applies ``DELAY`` only while no pattern is in either stream, and a
+pending change holds the next pattern start until then. ``RUN`` is sampled
+when a pattern starts in the stimulus stream, and ``MASK_DISABLE`` and
+``SITE_ENABLE`` when the same pattern starts in the compare stream (at most
+16 cycles later). Each pattern keeps those values for all of its shifts. With
+``RUN`` clear, the pattern in progress finishes and no new one starts. Two ``BIST_START`` writes less than eight
 ``clk_ring`` periods apart can give one start command.
 
 Memory BIST
