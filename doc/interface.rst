@@ -246,8 +246,9 @@ stimulus and the compare stream.
 When ``RUN`` is set and the controller offers beats without gaps, a pattern
 of N shifts takes at most N + 8 cycles: eight cycles of seed reload with
 ``stim_valid`` low, then N cycles with ``stim_valid`` high. This holds for
-any mix of pattern lengths and compare delays, and with seed frames between
-the patterns. If a shift's data beat has not arrived in time, ``stim_valid``
+any mix of pattern lengths, at any compare delay, and with seed frames
+between the patterns. The one exception is the first pattern after a change
+of ``DELAY``, which starts only once both streams are empty. If a shift's data beat has not arrived in time, ``stim_valid``
 is low for that cycle and the shift follows later.
 
 Fail capture, fail log and egress
