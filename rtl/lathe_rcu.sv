@@ -302,6 +302,7 @@ module lathe_rcu #(
 
   rcu_mbist u_mbist (
     .clk         (clk_core),
+    .scan_en     (scan_en),
     .rst_n       (rst_core_sync_n),
     .start       (mbist_start),
     .busy        (mbist_busy),

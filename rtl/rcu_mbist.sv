@@ -3,6 +3,7 @@
 module rcu_mbist (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              start,
   output logic              busy,
   output logic              done,
@@ -243,31 +244,65 @@ module rcu_mbist (
   assign log_b_din  = {32{group_data[2]}};
   assign log_b_bm   = '1;
 
-  // Compare read data.
-  // The data of a read command appear in the next cycle, when the check flags
-  // of its group carry the expected value. The macro access takes most of that
-  // cycle and the data pins span the macro's width, so the compare is reduced
-  // and registered per byte, where the A and B pins of a bit lie side by side.
+  // Capture and compare read data.
+  // The data of a read command appear in the next cycle. The macro access
+  // takes most of that cycle, so each data pin goes straight into a capture
+  // register at the macro edge, and the compare happens one cycle later
+  // against the check flags delayed to match.
+  logic [GROUPS-1:0] compare_a_zero;
+  logic [GROUPS-1:0] compare_a_one;
+  logic [GROUPS-1:0] compare_b_zero;
+  logic [GROUPS-1:0] compare_b_one;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_a_zero <= '0;
+      compare_a_one  <= '0;
+      compare_b_zero <= '0;
+      compare_b_one  <= '0;
+    end else begin
+      compare_a_zero <= check_a_zero;
+      compare_a_one  <= check_a_one;
+      compare_b_zero <= check_b_zero;
+      compare_b_one  <= check_b_one;
+    end
+  end
+
   logic [MACROS-1:0] read_error;
 
   for (genvar m = 0; m < MACROS; m++) begin : gen_compare
     localparam int GROUP = (m < 6) ? 0 : (m == 6) ? 1 : 2;
     localparam int BYTES = (m == 4 || m == 5) ? 2 : 4;
 
+    logic             capture_clk;
+    logic [8*BYTES-1:0] a_capture;
+    logic [8*BYTES-1:0] b_capture;
     logic [BYTES-1:0] byte_error;
+
+    rcu_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (busy),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+      a_capture <= a_dout[m][8*BYTES-1:0];
+      b_capture <= b_dout[m][8*BYTES-1:0];
+    end
 
     for (genvar b = 0; b < BYTES; b++) begin : gen_byte
       logic [7:0] a_byte;
       logic [7:0] b_byte;
       logic       mismatch;
 
-      assign a_byte = a_dout[m][8*b +: 8];
-      assign b_byte = b_dout[m][8*b +: 8];
+      assign a_byte = a_capture[8*b +: 8];
+      assign b_byte = b_capture[8*b +: 8];
 
-      assign mismatch = (check_a_zero[GROUP] && |a_byte)
-                        || (check_a_one[GROUP] && !(&a_byte))
-                        || (check_b_zero[GROUP] && |b_byte)
-                        || (check_b_one[GROUP] && !(&b_byte));
+      assign mismatch = (compare_a_zero[GROUP] && |a_byte)
+                        || (compare_a_one[GROUP] && !(&a_byte))
+                        || (compare_b_zero[GROUP] && |b_byte)
+                        || (compare_b_one[GROUP] && !(&b_byte));
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -284,7 +319,9 @@ module rcu_mbist (
   // Run, collect and report
   logic finished;
 
-  assign finished = !(|group_active) && !(|{check_a_zero, check_a_one, check_b_zero, check_b_one});
+  assign finished = !(|group_active)
+                    && !(|{check_a_zero, check_a_one, check_b_zero, check_b_one})
+                    && !(|{compare_a_zero, compare_a_one, compare_b_zero, compare_b_one});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
