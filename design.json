@@ -30,7 +30,8 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=mixed +delay=1", "+test=mixed +delay=16", "+test=seeds", "+test=bist",
+                 "+test=core_reset", "+test=ring_reset", "+test=backpressure"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rcu_model_pkg.sv",
