@@ -26,3 +26,65 @@ sdc = ["flow/constraints/lathe_rcu_shift.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["flow/constraints/lathe_rcu_bist.sdc"]
+
+# Power at the peak workload. The supply enters only at the ten TopMetal1 taps on the north
+# edge, which are the block's only supply pins, so the drop is computed from those.
+[power]
+mode = "func"
+workload = "test=workload"
+
+# Scan is added by the flow
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "every flop is swapped for its scan twin at the floorplan and the chains are stitched after placement; the RTL declares the scan ports with scan_out tied low"
+
+[[allow]]
+what = "constant_output"
+names = ["scan_out"]
+reason = "tied low in the RTL until the chains are stitched"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in"]
+reason = "read only once the chains are stitched"
+
+# Crossings between clk_ring and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_req", "u_ring.status_ack"]
+reason = "ring-to-core request and acknowledge toggles, each through a two-flop rcu_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.config_ack", "u_ring.cfg_loaded", "u_ring.status_req"]
+reason = "core-to-ring acknowledge, loaded flag and request toggle, each through a two-flop rcu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_hold"]
+reason = "the configuration holding register changes only while no transfer is pending; the core copies it under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_hold"]
+reason = "the status holding register changes only while no transfer is pending; the ring copies it under the synchronized request"
+
+# Resets and the static test input
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously and released through rcu_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives every reset directly and holds it through shift"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "set by the tester before the clocks start and held for the whole test"

@@ -1,0 +1,72 @@
+# Power grid
+
+# Connect supplies, with the SRAMs' periphery and array supplies both on VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die_width [expr {[[$block getDieArea] dx] / double($dbu)}]
+set core [$block getCoreArea]
+set core_west [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set grid [expr {[[ord::get_db_tech] getManufacturingGrid] / double($dbu)}]
+
+# Standard-cell rails
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+
+# TopMetal1 trunks under the taps, from the north edge across the whole core
+set trunk_width 40.0
+set taps {}
+foreach fraction {0.05 0.25 0.45 0.65 0.85} {
+  lappend taps [list [expr {round($fraction * $die_width / $grid) * $grid}] VDD]
+}
+foreach fraction {0.15 0.35 0.55 0.75 0.95} {
+  lappend taps [list [expr {round($fraction * $die_width / $grid) * $grid}] VSS]
+}
+set taps [lsort -real -index 0 $taps]
+foreach tap $taps {
+  lassign $tap center net
+  add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -nets $net -number_of_straps 1 \
+    -pitch $core_width -offset [expr {$center - $trunk_width / 2 - $core_west}] -extend_to_boundary
+}
+
+# Regular TopMetal1 straps at a third and two thirds of each gap between trunks, each taking the
+# net of the farther trunk, so that the nets alternate across the core
+set strap_width 14.0
+foreach left [lrange $taps 0 end-1] right [lrange $taps 1 end] {
+  lassign $left left_center left_net
+  lassign $right right_center right_net
+  foreach third {1 2} net [list $right_net $left_net] {
+    set center [expr {round(($left_center + $third * ($right_center - $left_center) / 3.0) / $grid) * $grid}]
+    add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -nets $net -number_of_straps 1 \
+      -pitch $core_width -offset [expr {$center - $strap_width / 2 - $core_west}]
+  }
+}
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 straps across the whole core. They form a grid of their own, because in the rails' grid
+# pdngen's channel repair stops with PDN-0179. Their 30 um pitch puts a VDD strap over the 47 um
+# of every SRAM's VDD! pin, which reaches only that far from the macro's pin edge.
+define_pdn_grid -name straps -voltage_domains CORE
+add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 30.0 -spacing 13.0 -offset 5.0 -starts_with POWER
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+
+# Join each SRAM's Metal4 supply pins to the Metal5 straps that cross it
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch $srams [$master getName]] < 0} {
+    lappend srams [$master getName]
+  }
+}
+define_pdn_grid -name sram -macro -cells $srams -grid_over_boundary
+add_pdn_connect -grid sram -layers {Metal4 Metal5}

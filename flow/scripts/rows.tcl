@@ -1,0 +1,5 @@
+# Rows around the macros
+
+# Cut the rows under each macro and its halo, so that no cell is placed there
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

@@ -1,0 +1,95 @@
+Runs
+====
+
+Every run is at the specification's clock (8.333 ns) with scan flops, clock
+gates, 5% derates and 0.25 ns of setup uncertainty. Timing is the functional
+mode at the slow corner, read after detailed placement with placement
+parasitics and ideal clocks, so the hold figure is that of ideal clocks too.
+Overflow is the global placer's share of overflowed routing tiles. No run has
+been routed, so there is no DRC count yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 14 8 8 8 8 6 12 8 10
+
+   * - Run
+     - RTL and flow
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - Runtime
+   * - 1
+     - RTL of 015ba27 with the first ring and BIST; stock placement repair
+     - detailed placement
+     - -3.847
+     - -253.9
+     - -0.677
+     - 2.15%
+     - n/a
+     - 2,431,684
+     - 44,068
+     - 10 min 14 s
+   * - 2
+     - as run 1, with setup repair at placement
+     - detailed placement
+     - -1.232
+     - -6.76
+     - -0.677
+     - 2.15%
+     - n/a
+     - 2,433,192
+     - 44,092
+     - 10 min 26 s
+   * - 3
+     - RTL of db08ddb (BIST read capture); as run 2
+     - detailed placement
+     - +0.022
+     - 0.00
+     - -0.667
+     - 2.32%
+     - n/a
+     - 2,479,776
+     - 45,538
+     - 12 min 10 s
+   * - 4
+     - as run 3, with the SRAM read registers moved to their pins
+     - detailed placement
+     - +0.093
+     - 0.00
+     - -0.660
+     - 2.32%
+     - n/a
+     - 2,476,656
+     - 45,323
+     - 9 min 21 s
+   * - CI
+     - RTL of db08ddb; ``make ci-flow`` from a clean build
+     - global placement
+     - n/a
+     - n/a
+     - n/a
+     - 2.32%
+     - n/a
+     - 2,438,532
+     - 41,074
+     - 8 min 2 s
+
+Area is the flow's design area (cells and macros). Cells count every
+standard cell, with about 11,200 tie cells, one for the reset pin of each flop
+that has no reset, and about 4,900 buffers. Runtimes run on 8 threads from synthesis
+(45 s) to the end of the stage, except run 4, which restarted at global
+placement. The CI run's time includes its constraint and floorplan checks, and
+its cells are counted before placement repair.
+
+Records
+-------
+
+- ``floorplan_grid.rst``: the grid, supply pin and clock-gate failures while
+  the floorplan was brought up.
+- ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
+  paths and the SRAM read paths.
