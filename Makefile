@@ -85,3 +85,15 @@ picture: $(RESULTS)/3_place.odb
 
 clean-flow:
 	rm -rf $(WORK)
+
+include scripts/checks.mk
+
+# Test command of the README and of CI: sources, bench, mutants and coverage,
+# then the flow through global placement and its constraint, tap and floorplan checks
+SIGNOFF_CI = $(CURDIR)/build/signoff/ci
+test:
+	signoff run signoff/lathe_rcu.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_CI)
+	$(MAKE) --no-print-directory check-four-state
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
+	$(MAKE) --no-print-directory check-floorplan-fault FLOORPLAN_ODB=$(RESULTS)/3_3_place_gp.odb

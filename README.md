@@ -1,0 +1,87 @@
+# Lathe-RCU
+
+Lathe-RCU is the scan-response compare unit of a tester channel card. Every
+cycle it sends one 16-channel stimulus word to the formatter, takes back the
+16 compactor outputs of each of 16 devices under test, masks unknown bits with
+a mask generator that mirrors the devices' ring-generator decompressor,
+compares with expected data, raises a fail flag for each site and queues the
+failing cycles into a 1,024-entry fail log that the host reads by DMA. It is
+one flat block, `lathe_rcu`, in IHP SG13G2 at 120 MHz, with about 31,000
+standard cells and 11 two-port SRAMs.
+
+![Placed layout](runs/lathe_rcu_placed.png)
+
+The picture is the placed block of placement run 4 (2830.56 um by 1769.04
+um): the three SRAM strips in the north half, `u_seed` at the west end of the
+logic band, the ten TopMetal1 trunks under the north supply taps, and all 529
+signal pins on the south edge.
+
+**The block is not signed off.** The flow ends at detailed placement in this
+version; clock tree, routing, the GDS and the whole sign-off run are the next
+work, and every check that needs them stands in `signoff/pending`.
+
+## Targets
+
+| Target (the specification's) | Measured | Run |
+|---|---|---|
+| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.093 ns worst setup slack in `func`, placed, ideal clocks | placement run 4 |
+| Hold at slow and fast, 50 ps uncertainty | -0.660 ns at slow with ideal clocks (SRAM input hold, closed by the clock tree) | placement run 4; not yet run after the tree |
+| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks | `make early` on the placed database |
+| Starting utilization 50% | 50.02% at the floorplan, 50.87% after placement repair | placement run 4 |
+| Static IR drop within 2% per rail at 1.25 times peak power | not yet run | |
+| Grid and via current under 70% of the LEF's DC limit at 125 C | not yet run | |
+| Response pin to fail flag at most four cycles | 4 cycles | bench `test=workload` |
+| Pattern of N shifts in at most N + 8 cycles | N + 8 in every timed pattern | bench `test=workload`, `test=mixed` at D = 1 and 16 |
+| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,953 after synthesis at a queue depth of 6 | first synthesis of the flow |
+
+Figures from the bench are those of `signoff run signoff/lathe_rcu.toml --only
+bench`; the placement figures are in `runs/`.
+
+## Test command
+
+    make test
+
+This runs sign-off's source checks (`lock`, `design`, `bench`, `coverage`,
+`mutants`), the four-state simulation of the RTL, the flow from synthesis
+through global placement with its constraint and floorplan checks, the early
+sign-off run on the placed database, and the floorplan check against damaged
+copies. CI calls it from `.ci/run`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file; top `lathe_rcu` |
+| `model/` | reference model (a SystemVerilog package) and the proof that the mask generator's polynomial is primitive |
+| `tb/` | self-checking top-level testbench, eight runs |
+| `doc/` | specification, interface, design review |
+| `flow/` | ORFS configuration, constraints by mode, and the Tcl hooks for synthesis, floorplan, pins, macros, power grid and placement |
+| `signoff/` | sign-off configuration, the locked limits, and the list of open items |
+| `scripts/`, `tests/` | the project's own checks and their test inputs |
+| `runs/` | run table and run records with report excerpts |
+
+## Tools
+
+The project needs these tools on the machine:
+
+- `signoff` (1.6d), the project's sign-off command; only its SIGNOFF PASS is
+  a sign-off
+- OpenROAD-flow-scripts at `/opt/orfs/flow` with `openroad` and `yosys`
+  (`read_slang` built in)
+- Verilator 5.046 and Icarus Verilog (Debian package `iverilog`)
+- the IHP SG13G2 PDK at `/opt/pdk`, including its two-port SRAM macros
+- KLayout for the layout pictures, Python 3 for the small scripts
+
+A flat block has no hierarchy to time across, so the specification's flat
+timing script across levels does not apply.
+
+## Make targets
+
+| Target | What it builds |
+|---|---|
+| `synth`, `floorplan`, `global-place`, `place` | ORFS stages in `build/lathe_rcu/`, each restarting when its inputs change |
+| `ci-flow` | synthesis through global placement from a clean build, with the constraint and floorplan checks |
+| `early` | `signoff run --early` on the placed database |
+| `check-floorplan`, `check-floorplan-fault` | floorplan and scan targets, and the same check on damaged copies |
+| `timing`, `picture` | placed timing report and the layout picture |
+| `check-four-state`, `check-bist-netlist`, `check-scan`, `check-current-density`, `check-own-faults` | the project's own checks |
