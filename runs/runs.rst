@@ -89,6 +89,8 @@ its cells are counted before placement repair.
 Records
 -------
 
+- ``synthesis.rst``: the queue depth against the cell count, the cost of one
+  entry, and the clock gates and lane copies in the netlist.
 - ``floorplan_grid.rst``: the grid, supply pin and clock-gate failures while
   the floorplan was brought up.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
