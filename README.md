@@ -37,6 +37,31 @@ work, and every check that needs them stands in `signoff/pending`.
 Figures from the bench are those of `signoff run signoff/lathe_rcu.toml --only
 bench`; the placement figures are in `runs/`.
 
+## Verification
+
+The testbench (`tb/lathe_rcu_tb.sv`) checks the RTL against the reference
+model in eight runs: the peak workload, mixed pattern lengths at D = 1 and
+D = 16, the seed rules, memory BIST in mid-traffic and when idle, each reset
+alone in mid-traffic, and back-pressure. All eight pass, with 100% of lines
+and 99.3% of branches covered. Of sign-off's 30 drawn mutants 28 were
+caught, and 20 of 20 in control logic. Two survived, and no test that the
+bench can run from the ports reaches them yet:
+
+- `u_ring.u_config_loaded_sync.stage2` stuck at 0: the ring side then never
+  sees the core's loaded flag and resends its registers after every
+  transfer, which changes no value at the ports.
+- `u_mbist.start_run` stuck at 0 in the seed group's port B command: that
+  port's March elements are skipped, which only a faulty memory would show,
+  and the bench cannot plant a memory fault without reaching inside the
+  design.
+
+The bench does not check the round-robin order between sites (only the
+order within each site), the counters' saturation at 65,535, the exact lag of
+the ring handshake, a `SITE_ENABLE` or `MASK_DISABLE` write that lands between
+a pattern's stimulus start and its compare start, or scan and `test_mode`.
+Verilator is a two-state simulator, so the bench's unknown-value checks
+cannot fire there; `scripts/sim_four_state.sh` covers that in Icarus.
+
 ## Test command
 
     make test
