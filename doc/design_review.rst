@@ -77,7 +77,8 @@ below. The fixed plan is the one described in "Lathe-RCU specification".
        ``u_seed`` moved into the logic band. Setting the queue depth from the
        fail rate instead was not taken up, because the specification sets it
        from the cell count within 2 to 6.
-     - First synthesis (runs/), first floorplan and placement (runs/)
+     - Floorplan figures and macro fit in the placement record
+       (``runs/placement_timing.rst``), checked in CI by the floorplan check
    * - DR-8
      - Metal5 runs east to west over the macros, so TopMetal1 was the only
        layer across a strip from north to south. One 20 um trunk a tap
@@ -88,8 +89,8 @@ below. The fixed plan is the one described in "Lathe-RCU specification".
        Metal4. TopMetal1 goes to the grid first, with trunks of at least
        40 um and about 12% of the layer a rail, and the drop is shared out
        by layer.
-     - First floorplan and placement (runs/), for congestion. First IR run
-       (not yet run).
+     - Congestion map of the first global route (not yet recorded). First IR
+       run (not yet run).
    * - DR-9
      - Six stages from the injection read address to R3 put the compare read
        two cycles ahead of the stimulus read at D = 1, and a word could be
@@ -123,21 +124,23 @@ below. The fixed plan is the one described in "Lathe-RCU specification".
      - Minor
      - The budget is restated, with the capture register at the macro pin
        edge and no logic between.
-     - First floorplan and placement (runs/)
+     - SRAM read paths of placement runs 3 and 4
+       (``runs/placement_timing.rst``)
    * - DR-13
      - Each of the 32 source flops of the lane copies drove 16 loads over
        1.4 mm, a fanout of 16 against the kit's limit of 8.
      - Minor
      - The fan-out stage has one buffer level.
-     - First synthesis (runs/), first floorplan and placement (runs/)
+     - Lane-copy fanout in the placed database (``runs/synthesis.rst``)
    * - DR-14
      - ``sg13g2_slgcp_1`` is on the flow platform's do-not-use list, while
        ``rcu_clock_gate`` instantiates it.
      - Minor
      - The wrapper instantiates the cell directly, the flow keeps it
        unsized, and the gating checks are timed.
-     - First synthesis (runs/) for the clock-gate count, first floorplan and
-       placement (runs/) for the gating slack
+     - Clock-gate count in the synthesized and placed netlists
+       (``runs/synthesis.rst``). Gating slack after the clock tree (not yet
+       run).
 
 A second reading of the plan, in which nothing was run, found five more
 cases. Each of them held for the plan as it stood, and each is settled in
