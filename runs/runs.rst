@@ -93,5 +93,7 @@ Records
   entry, and the clock gates and lane copies in the netlist.
 - ``floorplan_grid.rst``: the grid, supply pin and clock-gate failures while
   the floorplan was brought up.
+- ``grid_via_stacks.rst``: the grid's via stacks against the vertical routing
+  tracks, measured by global routing of two placed databases.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.
