@@ -95,5 +95,7 @@ Records
   the floorplan was brought up.
 - ``grid_via_stacks.rst``: the grid's via stacks against the vertical routing
   tracks, measured by global routing of two placed databases.
+- ``arbiter_egress_trial.rst``: two RTL changes for the tightest placed paths,
+  tried and not taken.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.
