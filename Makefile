@@ -87,6 +87,7 @@ clean-flow:
 	rm -rf $(WORK)
 
 include scripts/checks.mk
+include flow/backend_targets.mk
 
 # Test command of the README and of CI: sources, bench, mutants and coverage,
 # then the flow through global placement and its constraint, tap and floorplan checks

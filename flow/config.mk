@@ -79,3 +79,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 
 # Timing repair after the tree
 export HOLD_SLACK_MARGIN = 0.05
+
+# Back end: scan stitching, clock tree, routing and finishing
+include $(PROJECT_DIR)/flow/backend.mk

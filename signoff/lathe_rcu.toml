@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/lathe_rcu/results/1_2_yosys.v"
-odb = "build/lathe_rcu/results/6_final.odb"
-gds = "build/lathe_rcu/results/6_final.gds"
+odb = "build/lathe_rcu/backend/eco/results/6_final.odb"
+gds = "build/lathe_rcu/backend/eco/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -32,6 +32,8 @@ sdc = ["flow/constraints/lathe_rcu_bist.sdc"]
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # Scan is added by the flow
 [[inserted]]

@@ -1,0 +1,30 @@
+# Lathe-RCU back-end settings
+
+# Scan
+export SCAN_BAND_HEIGHT = 20
+export SCAN_PORT_BUFFER = sg13g2_buf_4
+
+# Clock tree
+# The kit's fanout limit of 8 holds on the clock nets too, so leaf clusters stay at 8 sinks
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 200
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+# The flow clears SDC_FILE before the tree step, so the hooks read the constraints by this name
+export BACKEND_SDC = $(SDC_FILE)
+# SRAM clock pins lead the registers beside them by this much at the slow corner (ns)
+export SRAM_CLOCK_LEAD = 0.3
+export SRAM_CLOCK_BUFFER = sg13g2_buf_4
+
+# Global routing
+# flow/scripts/route_global.tcl stands in for the stock step, and these settings are for it
+export ANTENNA_RATIO_MARGIN = 20
+
+# Detailed routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Finishing
+export USE_FILL = 0

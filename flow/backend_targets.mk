@@ -1,0 +1,92 @@
+# Lathe-RCU back end: scan, clock tree, routing, ECO, views and sign-off
+
+ORFS_DIR ?= /opt/orfs/flow
+BACKEND_CONFIG ?= $(CURDIR)/flow/config.mk
+BACKEND_PLACED ?= $(CURDIR)/build/lathe_rcu/results/3_place.odb
+BACKEND_WORK ?= $(CURDIR)/build/lathe_rcu/backend
+BACKEND_RESULTS = $(BACKEND_WORK)/results
+ECO_WORK = $(BACKEND_WORK)/eco
+ECO_RESULTS = $(ECO_WORK)/results
+VIEWS_DIR = $(BACKEND_WORK)/views
+SIGNOFF_CONFIG ?= signoff/lathe_rcu.toml
+SIGNOFF_OUT ?= build/signoff/lathe_rcu
+BACKEND_THREADS = 8
+
+orfs_in = $(MAKE) --no-print-directory -C $(ORFS_DIR) DESIGN_CONFIG=$(BACKEND_CONFIG) NUM_CORES=$(BACKEND_THREADS) \
+	WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
+BACKEND_ORFS = $(call orfs_in,$(BACKEND_WORK))
+ECO_ORFS = $(call orfs_in,$(ECO_WORK))
+
+
+.PHONY: stitch check-scan-stitch cts grt route finish gds eco views signoff
+
+# Each stage reruns when its database or its own scripts change. A change of flow/backend.mk alone
+# reruns nothing: restart the stage it concerns with 'make backend-do-STEP' (ORFS step names, such
+# as 4_1_cts or 5_1_grt).
+backend-do-%:
+	$(BACKEND_ORFS) do-$*
+
+stitch: $(BACKEND_RESULTS)/3_place.odb
+cts: $(BACKEND_RESULTS)/4_cts.odb
+grt: $(BACKEND_RESULTS)/5_1_grt.odb
+route: $(BACKEND_RESULTS)/5_route.odb
+finish gds: $(BACKEND_RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds
+
+# Stitch the chains on the placed database; the result is the back end's own 3_place.odb
+$(BACKEND_RESULTS)/3_place.odb: $(BACKEND_PLACED) flow/scripts/scan_stitch.tcl
+	mkdir -p $(BACKEND_RESULTS)
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_scan \
+	  SCAN_INPUT_ODB=$(abspath $(BACKEND_PLACED)) SCAN_INPUT_SDC=$(abspath $(BACKEND_PLACED:.odb=.sdc)) \
+	  SCAN_OUTPUT_ODB=$(BACKEND_RESULTS)/3_6_scan.odb SCAN_OUTPUT_SDC=$(BACKEND_RESULTS)/3_6_scan.sdc \
+	  SCAN_OUTPUT_NETLIST=$(BACKEND_RESULTS)/3_6_scan.v
+	cp $(BACKEND_RESULTS)/3_6_scan.sdc $(BACKEND_RESULTS)/3_place.sdc
+	cp $(BACKEND_RESULTS)/3_6_scan.odb $@
+
+# Shift every chain in the stitched netlist
+check-scan-stitch: $(BACKEND_RESULTS)/3_place.odb
+	OUT=$(BACKEND_WORK)/checks/scan scripts/sim_scan.sh $(BACKEND_RESULTS)/3_6_scan.v
+
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(wildcard flow/scripts/cts_*.tcl)
+	$(BACKEND_ORFS) do-4_1_cts do-4_cts
+
+# Global routing by a script of our own; detailed routing then goes on in the stock flow
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/scripts/route_global.tcl
+	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb
+	$(BACKEND_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/5_route.odb
+	$(BACKEND_ORFS) do-finish do-gds
+
+# The ECO round writes the fill stage of a variant of its own, which is then finished and streamed
+$(ECO_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.gds flow/scripts/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT=$(BACKEND_RESULTS)/6_final.odb ECO_INPUT_SDC=$(BACKEND_RESULTS)/6_final.sdc \
+	  ECO_DRC_REPORT=$(BACKEND_WORK)/reports/5_route_drc.rpt ECO_HOLD_MARGIN=0.03
+	$(ECO_ORFS) do-6_report do-gds
+
+# Hand-off views of the final database: GDS, LEF, Liberty at each corner in a session of its own,
+# netlist, SPEF and the functional SDC
+views: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow typ fast; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(CURDIR)/flow/constraints/lathe_rcu_func.sdc || exit 1; \
+	done
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/lathe_rcu.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/lathe_rcu.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/lathe_rcu.spef
+	cp flow/constraints/lathe_rcu_func.sdc $(VIEWS_DIR)/lathe_rcu.sdc
+	ls -l $(VIEWS_DIR)
+
+# The whole sign-off run, then the project's own checks on its outputs
+# Both parts always run, and the target fails if either does
+signoff: $(ECO_RESULTS)/6_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k -f scripts/checks.mk check-four-state check-scan check-bist-netlist check-current-density \
+	  SCAN_NETLIST=$(SIGNOFF_OUT)/layout/final.v SIGNOFF_RUN=$(SIGNOFF_OUT) || status=1; \
+	exit $$status

@@ -1,0 +1,126 @@
+# Timing and routing ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_INPUT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Read sign-off's parasitics where a run has left them, else extract
+proc load_parasitics {} {
+  set folder [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+  if {$folder ne "" && [file exists $folder/slow.spef] && [file exists $folder/fast.spef]} {
+    puts "ECO: parasitics from $folder"
+    read_spef -corner slow $folder/slow.spef
+    read_spef -corner fast $folder/fast.spef
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
+}
+
+proc report_slack {stage} {
+  foreach corner {slow fast} {
+    puts [format "ECO %s: %-4s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns" $stage $corner \
+      [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] max]}] \
+      [expr {1e9 * [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]}] \
+      [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+  }
+}
+
+load_parasitics
+report_slack before
+set hold_worst [expr {1e9 * min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}]
+set setup_worst [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+set router_markers 0
+if {[file exists $::env(ECO_DRC_REPORT)]} {
+  set router_markers [regexp -all -line {^violation type} [read [set file [open $::env(ECO_DRC_REPORT)]]]]
+  close $file
+}
+puts "ECO: $router_markers router markers in [file tail $::env(ECO_DRC_REPORT)]"
+
+# Remember every cell's master and place, to find what the repair touched
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair hold first, then setup, where either misses; the setup misses that no sizing can reach
+# (an SRAM's access time) are left to the report
+set repaired 0
+if {$hold_worst < 0 || $setup_worst < 0} {
+  remove_fillers
+  global_route -start_incremental
+  if {$hold_worst < 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
+  if {$setup_worst < 0} {
+    repair_timing -setup -repair_tns 100 -verbose
+  }
+
+  # Mend the hold misses that the repair leaves (RSZ-0064) with a delay cell at each failing pin,
+  # a round at a time, since one cell may not be enough
+  for {set round 1} {$round <= 3} {incr round} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+      lappend pins [get_full_name [get_property $path endpoint]]
+    }
+    set pins [lsort -unique $pins]
+    if {![llength $pins]} break
+    puts "ECO: round $round, a delay cell at each of [llength $pins] pins that miss hold"
+    foreach name $pins {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      set stem [string map {/ _ . _ [ _ ] _ \\ _} $name]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net $net -load_pins $pin \
+        -buffer_name eco_hold_${round}_$stem -net_name eco_hold_net_${round}_$stem
+    }
+    estimate_parasitics -placement
+  }
+  detailed_placement
+
+  # Drop the wires of every net whose cells were added, resized or moved
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+      }
+    }
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: rerouting [llength $touched] nets"
+  global_route -end_incremental
+  set repaired 1
+}
+
+# Route what changed, and let the router clear the markers of the last run on the way
+if {$repaired || $router_markers} {
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+global_connect
+
+# Measure again and write the fill stage of this variant, which the final report and GDS read
+load_parasitics
+report_slack after
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
