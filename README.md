@@ -16,16 +16,20 @@ um): the three SRAM strips in the north half, `u_seed` at the west end of the
 logic band, the ten TopMetal1 trunks under the north supply taps, and all 529
 signal pins on the south edge.
 
-**The block is not signed off.** The flow ends at detailed placement in this
-version; clock tree, routing, the GDS and the whole sign-off run are the next
-work, and every check that needs them stands in `signoff/pending`.
+**The block is not signed off.** The committed flow runs from synthesis to
+the GDS, but no run has finished detailed routing yet: the first one had
+30,091 router violations after its initial iteration and was still running
+when this version was made. Its global route left its overflow under the
+TopMetal1 trunks, where the grid's via stacks block Metal2 and Metal4
+(`runs/global_route.rst`, `runs/grid_via_stacks.rst`). No whole sign-off run has been made, and every
+check that needs the routed database stands in `signoff/pending`.
 
 ## Targets
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
 | 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.093 ns worst setup slack in `func`, placed, ideal clocks | placement run 4 |
-| Hold at slow and fast, 50 ps uncertainty | -0.660 ns at slow with ideal clocks (SRAM input hold, closed by the clock tree) | placement run 4; not yet run after the tree |
+| Hold at slow and fast, 50 ps uncertainty | +0.054 ns at slow, +0.045 ns at fast after the clock tree and its repair, placement parasitics (sign-off not yet run) | clock tree run of `runs/scan_clock_tree.rst` |
 | Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks | `make early` on the placed database |
 | Starting utilization 50% | 50.02% at the floorplan, 50.87% after placement repair | placement run 4 |
 | Static IR drop within 2% per rail at 1.25 times peak power | not yet run | |
@@ -80,7 +84,7 @@ copies. CI calls it from `.ci/run`.
 | `model/` | reference model (a SystemVerilog package) and the proof that the mask generator's polynomial is primitive |
 | `tb/` | self-checking top-level testbench, eight runs |
 | `doc/` | specification, interface, design review |
-| `flow/` | ORFS configuration, constraints by mode, and the Tcl hooks for synthesis, floorplan, pins, macros, power grid and placement |
+| `flow/` | ORFS configuration, constraints by mode, and the Tcl hooks for synthesis, floorplan, pins, macros, power grid, placement, scan stitching, clock tree, routing, ECO and views |
 | `signoff/` | sign-off configuration, the locked limits, and the list of open items |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
 | `runs/` | run table and run records with report excerpts |
@@ -109,4 +113,7 @@ timing script across levels does not apply.
 | `early` | `signoff run --early` on the placed database |
 | `check-floorplan`, `check-floorplan-fault` | floorplan and scan targets, and the same check on damaged copies |
 | `timing`, `picture` | placed timing report and the layout picture |
+| `stitch`, `cts`, `grt`, `route`, `gds`, `eco` | back-end stages in `build/lathe_rcu/backend/`, from the placed database |
+| `views` | hand-off views of the final database: GDS, LEF, Liberty (slow, typical, fast, each in a run of its own), netlist, SPEF, SDC |
+| `signoff` | the whole `signoff run` on the final database, then the project's own checks |
 | `check-four-state`, `check-bist-netlist`, `check-scan`, `check-current-density`, `check-own-faults` | the project's own checks |
