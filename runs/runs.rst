@@ -86,6 +86,52 @@ that has no reset, and about 4,900 buffers. Runtimes run on 8 threads from synth
 placement. The CI run's time includes its constraint and floorplan checks, and
 its cells are counted before placement repair.
 
+Back-end runs start from the placed database of run 4 (RTL of db08ddb).
+Timing there uses propagated clocks and placement or global-route
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 14 8 8 8 10 12
+
+   * - Run
+     - Flow
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+   * - 5
+     - 16 scan chains stitched; clock tree with the SRAM clock pins 0.3 ns
+       early; repair after the tree
+     - clock tree
+     - -0.004
+     - -0.016
+     - +0.054 slow, +0.045 fast
+     - n/a
+     - n/a
+   * - 6
+     - clock nets' spacing rule removed; own global-route script with
+       ``-allow_congestion``, repair and antenna repair
+     - global route
+     - -0.009
+     - n/a
+     - n/a
+     - 4
+     - n/a
+   * - 7
+     - stock detailed routing, 8 threads
+     - detailed route, unfinished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30,091 after the initial iteration
+
+Clock latency after run 5 is 2.39 to 3.05 ns at the slow corner (mean 2.711
+ns, spread 0.657 ns) for the 10,815 ``clk_core`` registers.
+
 Records
 -------
 
@@ -97,5 +143,7 @@ Records
   tracks, measured by global routing of two placed databases.
 - ``arbiter_egress_trial.rst``: two RTL changes for the tightest placed paths,
   tried and not taken.
+- ``scan_clock_tree.rst`` and ``global_route.rst``: runs 5 and 6, the chains,
+  the tree and the global-route failures.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.
