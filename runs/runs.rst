@@ -115,9 +115,9 @@ parasitics.
      - clock nets' spacing rule removed; own global-route script with
        ``-allow_congestion``, repair and antenna repair
      - global route
-     - -0.009
+     - +0.003
      - n/a
-     - n/a
+     - +0.018
      - 4
      - n/a
    * - 7
