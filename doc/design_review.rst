@@ -89,8 +89,9 @@ below. The fixed plan is the one described in "Lathe-RCU specification".
        Metal4. TopMetal1 goes to the grid first, with trunks of at least
        40 um and about 12% of the layer a rail, and the drop is shared out
        by layer.
-     - Congestion map of the first global route (not yet recorded). First IR
-       run (not yet run).
+     - Congestion of the first global route (``runs/global_route.rst``) and
+       the via-stack experiment (``runs/grid_via_stacks.rst``). First IR run
+       (not yet run).
    * - DR-9
      - Six stages from the injection read address to R3 put the compare read
        two cycles ahead of the stimulus read at D = 1, and a word could be
@@ -116,7 +117,9 @@ below. The fixed plan is the one described in "Lathe-RCU specification".
      - The macro clocks run about 0.3 ns early, and delay cells at the pin
        edge close the rest. Both are counted in the cell budget and the
        channel area.
-     - Hold at slow and fast after the clock tree (not yet run)
+     - Hold after the clock tree, run 5 (``runs/scan_clock_tree.rst``):
+       +0.054 ns at slow and +0.045 ns at fast with placement parasitics.
+       Sign-off's hold check is not yet run.
    * - DR-12
      - The SRAM read path was stated without the setup of the capture
        register. The 6.95 ns derated access, 0.45 ns setup and 0.25 ns
