@@ -86,7 +86,8 @@ that has no reset, and about 4,900 buffers. Runtimes run on 8 threads from synth
 placement. The CI run's time includes its constraint and floorplan checks, and
 its cells are counted before placement repair.
 
-Back-end runs start from the placed database of run 4 (RTL of db08ddb).
+Back-end runs 5 to 7 start from the placed database of run 3 and run 8 from
+that of run 4 (both RTL of db08ddb), in folders of their own.
 Timing there uses propagated clocks and placement or global-route
 parasitics.
 
@@ -128,6 +129,20 @@ parasitics.
      - n/a
      - n/a
      - 30,091 after the initial iteration
+   * - 8
+     - as runs 5 to 7, from placement run 4
+     - detailed route, unfinished
+     - +0.002
+     - n/a
+     - -0.012
+     - 17
+     - 31,527 after the initial iteration, 9,964 after the first
+
+``lathe_rcu_congestion_run8.png`` is the global-route congestion map of run
+8. The dark columns are the ten TopMetal1 trunks and the straps between them,
+under which the grid's via stacks leave no vertical Metal2 or Metal4 track
+(``grid_via_stacks.rst``); the densest logic is the lane band under the
+response pins.
 
 Clock latency after run 5 is 2.39 to 3.05 ns at the slow corner (mean 2.711
 ns, spread 0.657 ns) for the 10,815 ``clk_core`` registers.
