@@ -17,7 +17,6 @@ orfs_in = $(MAKE) --no-print-directory -C $(ORFS_DIR) DESIGN_CONFIG=$(BACKEND_CO
 BACKEND_ORFS = $(call orfs_in,$(BACKEND_WORK))
 ECO_ORFS = $(call orfs_in,$(ECO_WORK))
 
-
 .PHONY: stitch check-scan-stitch cts grt route finish gds eco views signoff
 
 # Each stage reruns when its database or its own scripts change. A change of flow/backend.mk alone

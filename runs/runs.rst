@@ -131,12 +131,28 @@ parasitics.
      - 30,091 after the initial iteration
    * - 8
      - as runs 5 to 7, from placement run 4
-     - detailed route, unfinished
-     - +0.002
-     - n/a
-     - -0.012
+     - detailed route, stopped in the sixth iteration
+     - -0.041
+     - -0.096
+     - -0.033 slow, -0.188 fast
      - 17
-     - 31,527 after the initial iteration, 9,964 after the first
+     - 3,849 after the fifth iteration
+   * - 9
+     - as run 8, detailed routing capped at 8 iterations and without antenna
+       repair after it; finish, GDS and a whole sign-off run
+     - GDS, sign-off
+     - -2.561
+     - -75.84
+     - -0.258 slow, -0.095 fast
+     - 17
+     - 3,358 router markers, 48 antenna nets
+
+Run 8's figures are those of its global-route database after antenna repair,
+which run 9 routed. Run 9's timing is sign-off's, on extracted parasitics in
+``func`` (``detailed_route.rst``), and its area is 2,711,303 um2 with 53,938
+cells and 502,731 fill cells. Its detailed routing took 66 minutes, and
+finishing and streaming 6 minutes. ``lathe_rcu_routed.png`` is its routed
+layout.
 
 ``lathe_rcu_congestion_run8.png`` is the global-route congestion map of run
 8. The dark columns are the ten TopMetal1 trunks and the straps between them,
@@ -160,5 +176,7 @@ Records
   tried and not taken.
 - ``scan_clock_tree.rst`` and ``global_route.rst``: runs 5 and 6, the chains,
   the tree and the global-route failures.
+- ``detailed_route.rst``: runs 8 and 9, the router's markers under the trunks
+  and the first whole sign-off run.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.

@@ -48,12 +48,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Repair hold first, then setup, where either misses; the setup misses that no sizing can reach
-# (an SRAM's access time) are left to the report
+# Repair slew and capacitance on the extracted wires, then hold, then setup, where any of them misses.
+# The setup misses that no sizing can reach (an SRAM's access time) are left to the report.
 set repaired 0
 if {$hold_worst < 0 || $setup_worst < 0} {
   remove_fillers
   global_route -start_incremental
+  repair_design -verbose
   if {$hold_worst < 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
@@ -101,7 +102,13 @@ if {$hold_worst < 0 || $setup_worst < 0} {
     }
   }
   puts "ECO: rerouting [llength $touched] nets"
-  global_route -end_incremental
+
+  # The incremental route stops on the overflow under the grid's trunks (GRT-0232), as in
+  # route_global.tcl; route globally again from the start when it does
+  if {[catch {global_route -end_incremental -allow_congestion} message]} {
+    puts "ECO: incremental global route stopped ($message), routing globally again"
+    global_route -congestion_iterations 15 -allow_congestion
+  }
   set repaired 1
 }
 
