@@ -43,14 +43,9 @@ stage = "layout"
 reason = "every flop is swapped for its scan twin at the floorplan and the chains are stitched after placement; the RTL declares the scan ports with scan_out tied low"
 
 [[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "tied low in the RTL until the chains are stitched"
-
-[[allow]]
 what = "unread_input"
-names = ["scan_in"]
-reason = "read only once the chains are stitched"
+names = ["ing_data[80]", "ing_data[81]", "ing_data[82]", "ing_data[83]", "ing_data[84]", "ing_data[85]", "ing_data[86]", "ing_data[87]", "ing_data[88]", "ing_data[89]", "ing_data[90]", "ing_data[91]", "ing_data[92]", "ing_data[93]", "ing_data[94]", "ing_data[95]", "ing_data[96]", "ing_data[97]", "ing_data[98]", "ing_data[99]", "ing_data[100]", "ing_data[101]", "ing_data[102]", "ing_data[103]", "ing_data[104]", "ing_data[105]", "ing_data[106]", "ing_data[107]", "ing_data[108]", "ing_data[109]", "ing_data[110]", "ing_data[111]", "ing_data[112]", "ing_data[113]", "ing_data[114]", "ing_data[115]", "ing_data[116]", "ing_data[117]", "ing_data[118]", "ing_data[119]", "ing_data[120]", "ing_data[121]", "ing_data[122]", "ing_data[123]"]
+reason = "no beat type uses ing_data[123:80]: headers use bits 10:0, 22:16 and 63:32, data beats bits 79:0 and seed beats bits 40:0, beside the type in bits 127:124 (Lathe-RCU interface, section Ingress beats), so these bits are ignored"
 
 # Crossings between clk_ring and clk_core
 [[crossing]]

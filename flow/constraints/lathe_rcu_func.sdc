@@ -77,11 +77,17 @@ set_output_delay {*}$core_clock -max 4.2 $egress_outputs
 set_output_delay {*}$core_clock -min 0.0 $egress_outputs
 
 # Test
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_clock -max 3.3 $scan_inputs
-set_input_delay {*}$core_clock -min 0.0 $scan_inputs
-set_output_delay {*}$core_clock -max 3.3 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[*]}]
+# Chains 0 to 14 hold clk_core flops and chain 15 holds the clk_ring flops (one clock domain a chain)
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_clock -max 3.3 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 3.3 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+set_input_delay {*}$ring_clock -max 22.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ring_clock -max 22.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[15]}]
 
 # Resets
 # Bound the core reset, which asserts asynchronously, to one core period

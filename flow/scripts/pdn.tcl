@@ -51,7 +51,10 @@ foreach left [lrange $taps 0 end-1] right [lrange $taps 1 end] {
   }
 }
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# At most four cut columns a stack: a stack as wide as its trunk or strap left no vertical track on
+# Metal2 and Metal4 beneath it and caused the Metal3 shorts of routed run 9. One rail segment's
+# current, tens of microamperes, stays far inside the limits of four columns of cuts.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # Metal5 straps across the whole core. They form a grid of their own, because in the rails' grid
 # pdngen's channel repair stops with PDN-0179. Their 30 um pitch puts a VDD strap over the 47 um
