@@ -100,6 +100,14 @@ foreach net [$block getNets] {
       puts $out "via\t$name\t$cut\t[um $box $units]\t$bottom\t$top\t$cuts"
     }
   }
+  # The block's own supply pins are grid metal too, where the IR run feeds the grid
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        puts $out "wire\t$name\t[[$box getTechLayer] getName]\t[um $box $units]"
+      }
+    }
+  }
   foreach iterm [$net getITerms] {
     puts $out "pin\t$name\t[[$iterm getInst] getName]\t[um [$iterm getBBox] $units]"
   }
