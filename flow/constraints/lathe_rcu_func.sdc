@@ -84,9 +84,9 @@ set_input_delay {*}$core_clock -max 3.3 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 3.3 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
-set_input_delay {*}$ring_clock -max 22.0 [get_ports {scan_in[15]}]
+set_input_delay {*}$ring_clock -max 3.3 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay {*}$ring_clock -max 22.0 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring_clock -max 3.3 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[15]}]
 
 # Resets
