@@ -44,6 +44,8 @@ export REMOVE_ABC_BUFFERS = 1
 # Core sized by floorplan_size.tcl from the synthesized netlist
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_size.tcl
 export FLOORPLAN_UTILIZATION = 50
+# Die of the frozen RTL at 50% utilization (width and height in um); the core is the die less the margins
+export FROZEN_DIE = 2830.56 1769.04
 export DIE_ASPECT_RATIO = 1.6
 export CORE_MARGIN_X = 15.36
 export CORE_MARGIN_Y = 15.12

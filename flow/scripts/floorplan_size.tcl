@@ -62,6 +62,14 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 
+# Keep the outline of RTL freeze, and report the utilization that this netlist gives in it
+if {[info exists ::env(FROZEN_DIE)] && $::env(FROZEN_DIE) ne ""} {
+  lassign $::env(FROZEN_DIE) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+  puts [format "Floorplan: outline frozen at %.2f x %.2f um" $die_width $die_height]
+}
+
 # Check that the widest strip fits across the core
 set strip_need 0.0
 foreach strip $::macro_strips {

@@ -48,16 +48,25 @@ model in eight runs: the peak workload, mixed pattern lengths at D = 1 and
 D = 16, the seed rules, memory BIST in mid-traffic and when idle, each reset
 alone in mid-traffic, and back-pressure. All eight pass, with 100% of lines
 and 99.3% of branches covered. Of sign-off's 30 drawn mutants 28 were
-caught, and 20 of 20 in control logic. Two survived, and no test that the
-bench can run from the ports reaches them yet:
+caught, and 20 of 20 in control logic. Two survived, and no check that
+follows the interface can catch them:
 
-- `u_ring.u_config_loaded_sync.stage2` stuck at 0: the ring side then never
-  sees the core's loaded flag and resends its registers after every
-  transfer, which changes no value at the ports.
-- `u_mbist.start_run` stuck at 0 in the seed group's port B command: that
-  port's March elements are skipped, which only a faulty memory would show,
-  and the bench cannot plant a memory fault without reaching inside the
-  design.
+- `u_ring.u_config_loaded_sync.stage2` stuck at 0: the ring never sees the
+  core's loaded flag, so it starts a new transfer as soon as the last one
+  ends. Each extra transfer carries the values that the core already holds,
+  with `BIST_START` clear. The only change at the ports is when a write, or
+  the fresh copy after a core reset, reaches the core: up to six and a half
+  `clk_ring` periods after the update edge (one whole handshake round and the
+  core's copy), where an idle handshake delivers it in under two. The
+  interface gives only the upper bound of eight periods, which both meet.
+- `clk_core` inverted at `A_BIST_CLK` of `u_exp0`: the macro uses that pin
+  only while BIST runs, and port A then acts half a cycle early on commands
+  that are held for the whole cycle. The March backgrounds are solid, and
+  each read is followed by a write or by a read that expects the same value,
+  so the capture registers judge the same data and the BIST passes. The extra
+  edge when BIST ends finds the buffer write enable low. With the kit's
+  zero-delay model every output is the same in every cycle, so the mutant is
+  equivalent in RTL simulation.
 
 The bench does not check the round-robin order between sites (only the
 order within each site), the counters' saturation at 65,535, the exact lag of
@@ -65,6 +74,24 @@ the ring handshake, a `SITE_ENABLE` or `MASK_DISABLE` write that lands between
 a pattern's stimulus start and its compare start, or scan and `test_mode`.
 Verilator is a two-state simulator, so the bench's unknown-value checks
 cannot fire there; `scripts/sim_four_state.sh` covers that in Icarus.
+
+## RTL freeze
+
+The RTL is frozen at the sources of commit db08ddb, which are unchanged in
+this version. The last routed runs called for no further RTL change: after
+global routing and its repair, run 9 missed setup by only 0.041 ns at the slow
+corner, and its larger routed misses came from the unfinished detailed route
+(`runs/detailed_route.rst`). At 50% utilization the frozen netlist gives this
+outline, which `FROZEN_DIE` in `flow/config.mk` now holds fixed:
+
+| | Width (um) | Height (um) | Area (mm2) |
+|---|---|---|---|
+| Die | 2,830.56 | 1,769.04 | 5.007 |
+| Core | 2,799.84 | 1,738.80 | 4.868 |
+
+The cells count 956,827 um2 (all 11,263 flops as scan flops) and the macros
+1,478,431 um2, which is 50.02% of the core. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Test command
 
