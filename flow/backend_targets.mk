@@ -87,5 +87,6 @@ signoff: $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk check-four-state check-scan check-bist-netlist check-current-density \
-	  SCAN_NETLIST=$(SIGNOFF_OUT)/layout/final.v SIGNOFF_RUN=$(SIGNOFF_OUT) || status=1; \
+	  check-own-faults SCAN_NETLIST=$(SIGNOFF_OUT)/layout/final.v BIST_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
+	  SIGNOFF_RUN=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
