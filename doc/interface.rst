@@ -382,16 +382,28 @@ continuously. ``IDLE`` is set when no header is queued or playing, the
 pattern buffer, the compare pipeline, every fail-capture queue and the fail
 log are empty, and ingress and egress hold no beat.
 
-Configuration reaches the core through a handshake. A written value takes
-effect in the core no later than eight ``clk_ring`` periods after its update
-edge, and a status register shows the core's state with the same lag. The
-core applies ``DELAY`` only while no pattern is in either stream, and a
-pending change holds the next pattern start until then. ``RUN`` is sampled
-when a pattern starts in the stimulus stream, and ``MASK_DISABLE`` and
-``SITE_ENABLE`` when the same pattern starts in the compare stream (at most
-16 cycles later). Each pattern keeps those values for all of its shifts. With
-``RUN`` clear, the pattern in progress finishes and no new one starts. Two ``BIST_START`` writes less than eight
-``clk_ring`` periods apart can give one start command.
+Configuration reaches the core through a handshake that carries one transfer
+at a time. When a write's update edge comes at least 16 ``clk_ring`` periods
+after the previous update edge and after the release of both resets, no
+earlier transfer is pending, and the written value takes effect in the core
+within two ``clk_ring`` periods of its update edge, whatever the phase of the
+two clocks. A write that shifts in its whole command after the previous update
+edge always meets the first condition. Such a ``BIST_START`` write has
+``ing_ready`` low no later than two ``clk_ring`` periods and three ``clk_core``
+cycles after its update edge. An update edge that comes sooner, such as a
+repeated update or one while the core fetches its fresh copy after a reset,
+can find a transfer pending. The value then follows that transfer and takes
+effect no later than eight ``clk_ring`` periods after its update edge, and a
+value written while the core is in reset takes effect no later than eight
+periods after the release. A status register shows the core's state with a
+lag of at most eight ``clk_ring`` periods. The core applies ``DELAY`` only
+while no pattern is in either stream, and a pending change holds the next
+pattern start until then. ``RUN`` is sampled when a pattern starts in the
+stimulus stream, and ``MASK_DISABLE`` and ``SITE_ENABLE`` when the same pattern
+starts in the compare stream (at most 16 cycles later). Each pattern keeps
+those values for all of its shifts. With ``RUN`` clear, the pattern in
+progress finishes and no new one starts. Two ``BIST_START`` writes less than
+eight ``clk_ring`` periods apart can give one start command.
 
 Memory BIST
 -----------

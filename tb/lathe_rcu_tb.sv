@@ -15,6 +15,9 @@ module lathe_rcu_tb;
   localparam int BIST_LIMIT_CYCLES = 40000;
   localparam int BIST_IDLE_TEST_CYCLES = 32;
   localparam int CONFIG_LAG_RING_PERIODS = 8;
+  localparam int STEADY_LAG_RING_PERIODS = 2;
+  localparam int STEADY_SPACING_RING_PERIODS = 16;
+  localparam int BIST_READY_CYCLES = 3;
   localparam real RING_PERIOD_NS = 50.0;
   localparam logic [31:0] STATUS_AT_REST = 32'h0000_0042;
 
@@ -202,6 +205,18 @@ module lathe_rcu_tb;
   logic         delay_pending = 1'b0;
   logic [4:0]   delay_pending_value = 5'd1;
   int           delay_landed_cycle = 0;
+
+  // Configuration lag, in ns
+  real          update_ns = -1.0e9;
+  real          previous_update_ns = -1.0e9;
+  real          core_release_ns = 0.0;
+  real          ring_release_ns = 0.0;
+  logic         lag_armed = 1'b0;
+  real          lag_update_ns = 0.0;
+  real          lag_deadline_ns = 0.0;
+  real          lag_high_edge_ns = -1.0;
+  string        lag_case = "";
+  int           lags_checked = 0;
 
   function automatic logic [31:0] random_word();
     return $urandom();
@@ -614,6 +629,37 @@ module lathe_rcu_tb;
     ready_previous = ing_ready === 1'b1;
   endfunction
 
+  // Check the BIST_START lag at ingress
+  function automatic void watch_command_lag();
+    real edge_ns;
+    real lag_ns;
+    if (!lag_armed) begin
+      return;
+    end
+    edge_ns = $realtime - core_period_ns / 2.0;
+    if (ing_ready === 1'b1) begin
+      lag_high_edge_ns = edge_ns;
+    end
+
+    // Judge at the last edge within the bound
+    if (edge_ns + core_period_ns <= lag_deadline_ns) begin
+      return;
+    end
+    lag_armed = 1'b0;
+    lags_checked++;
+    if (ing_ready !== 1'b0) begin
+      fail($sformatf("ing_ready still high at the last clk_core edge within the %s bound of %0.1f ns (%0.1f ns after the BIST_START update edge)",
+                     lag_case, lag_deadline_ns - lag_update_ns, edge_ns - lag_update_ns));
+    end else if (lag_high_edge_ns < 0.0) begin
+      note($sformatf("ing_ready low since the BIST_START update edge, and low at the %s bound of %0.1f ns",
+                     lag_case, lag_deadline_ns - lag_update_ns));
+    end else begin
+      lag_ns = lag_high_edge_ns + core_period_ns - lag_update_ns;
+      note($sformatf("ing_ready fell %0.1f ns (%0.2f clk_ring periods) after the BIST_START update edge, %s bound %0.1f ns",
+                     lag_ns, lag_ns / RING_PERIOD_NS, lag_case, lag_deadline_ns - lag_update_ns));
+    end
+  endfunction
+
   // Apply the BIST clear to the model once the core is known to be testing
   function automatic void bist_started();
     bist_ran = 1'b1;
@@ -663,6 +709,7 @@ module lathe_rcu_tb;
         end
       end
       watch_bist();
+      watch_command_lag();
       watch_stimulus();
       watch_flags();
       watch_egress();
@@ -710,6 +757,8 @@ module lathe_rcu_tb;
     ring_edge(1'b0, 1'b0, 1'b1, 1'b0, seen);
     @(posedge clk_ring);
     ring_update_cycle = cycle;
+    previous_update_ns = update_ns;
+    update_ns = $realtime;
     ring_idle();
   endtask
 
@@ -809,6 +858,7 @@ module lathe_rcu_tb;
     #2.0;
     rst_core_n = 1'b1;
     core_release_cycle = cycle;
+    core_release_ns = $realtime;
     core_in_reset = 1'b0;
     ready_low_cycles = 0;
     note($sformatf("rst_core_n released at cycle %0d", cycle));
@@ -829,6 +879,7 @@ module lathe_rcu_tb;
     repeat (length) @(posedge clk_ring);
     @(negedge clk_ring);
     rst_ring_n = 1'b1;
+    ring_release_ns = $realtime;
   endtask
 
   // Waiting
@@ -944,6 +995,9 @@ module lathe_rcu_tb;
   task automatic end_run(logic [31:0] status_expected = STATUS_AT_REST);
     phase("final checks");
     wait_traffic_done(200000);
+    if (lags_checked > 0) begin
+      note($sformatf("%0d BIST_START lags checked against their bound", lags_checked));
+    end
     check_counters(status_expected, 32'h7F);
     $display("FIGURE flag_latency_cycles %0d", worst_latency);
     if (timed_patterns > 0) begin
@@ -969,10 +1023,12 @@ module lathe_rcu_tb;
     repeat (4) @(posedge clk_ring);
     @(negedge clk_ring);
     rst_ring_n = 1'b1;
+    ring_release_ns = $realtime;
     @(posedge clk_core);
     #2.0;
     rst_core_n = 1'b1;
     core_release_cycle = cycle;
+    core_release_ns = $realtime;
     core_in_reset = 1'b0;
     repeat (3) @(posedge clk_ring);
     checks_on = 1'b1;
@@ -1126,7 +1182,29 @@ module lathe_rcu_tb;
     ring_commit();
     bist_update_cycle = ring_update_cycle;
     note($sformatf("BIST_START written, update edge in cycle %0d", bist_update_cycle));
+    arm_command_lag();
   endtask
+
+  // Pick the lag bound.
+  // An update edge close to the previous one or to a reset release may find a
+  // transfer still pending, so it gets the looser bound of eight ring periods.
+  function automatic void arm_command_lag();
+    real settled_ns;
+    int periods;
+    settled_ns = STEADY_SPACING_RING_PERIODS * RING_PERIOD_NS;
+    if (update_ns - previous_update_ns >= settled_ns && update_ns - core_release_ns >= settled_ns
+        && update_ns - ring_release_ns >= settled_ns) begin
+      lag_case = "steady";
+      periods = STEADY_LAG_RING_PERIODS;
+    end else begin
+      lag_case = "pending transfer";
+      periods = CONFIG_LAG_RING_PERIODS;
+    end
+    lag_update_ns = update_ns;
+    lag_deadline_ns = update_ns + periods * RING_PERIOD_NS + BIST_READY_CYCLES * core_period_ns;
+    lag_high_edge_ns = -1.0;
+    lag_armed = 1'b1;
+  endfunction
 
   task automatic request_bist(settings_t settings);
     ring_load(ring_command(1'b1, REG_CONTROL, control_word(settings, 1'b1)));

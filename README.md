@@ -47,18 +47,10 @@ The testbench (`tb/lathe_rcu_tb.sv`) checks the RTL against the reference
 model in eight runs: the peak workload, mixed pattern lengths at D = 1 and
 D = 16, the seed rules, memory BIST in mid-traffic and when idle, each reset
 alone in mid-traffic, and back-pressure. All eight pass, with 100% of lines
-and 99.3% of branches covered. Of sign-off's 30 drawn mutants 28 were
-caught, and 20 of 20 in control logic. Two survived, and no check that
-follows the interface can catch them:
+and 99.3% of branches covered. Of sign-off's 30 drawn mutants 29 were
+caught, and 20 of 20 in control logic. One survived, and it is equivalent in
+RTL simulation:
 
-- `u_ring.u_config_loaded_sync.stage2` stuck at 0: the ring never sees the
-  core's loaded flag, so it starts a new transfer as soon as the last one
-  ends. Each extra transfer carries the values that the core already holds,
-  with `BIST_START` clear. The only change at the ports is when a write, or
-  the fresh copy after a core reset, reaches the core: up to six and a half
-  `clk_ring` periods after the update edge (one whole handshake round and the
-  core's copy), where an idle handshake delivers it in under two. The
-  interface gives only the upper bound of eight periods, which both meet.
 - `clk_core` inverted at `A_BIST_CLK` of `u_exp0`: the macro uses that pin
   only while BIST runs, and port A then acts half a cycle early on commands
   that are held for the whole cycle. The March backgrounds are solid, and
@@ -69,8 +61,10 @@ follows the interface can catch them:
   equivalent in RTL simulation.
 
 The bench does not check the round-robin order between sites (only the
-order within each site), the counters' saturation at 65,535, the exact lag of
-the ring handshake, a `SITE_ENABLE` or `MASK_DISABLE` write that lands between
+order within each site), the counters' saturation at 65,535, the lag of the
+ring handshake for any write but `BIST_START` (whose bound it checks at
+`ing_ready`), the eight-period bound of a write that finds a transfer pending,
+a `SITE_ENABLE` or `MASK_DISABLE` write that lands between
 a pattern's stimulus start and its compare start, or scan and `test_mode`.
 Verilator is a two-state simulator, so the bench's unknown-value checks
 cannot fire there; `scripts/sim_four_state.sh` covers that in Icarus.
