@@ -17,8 +17,13 @@ proc load_parasitics {} {
     read_spef -corner slow $folder/slow.spef
     read_spef -corner fast $folder/fast.spef
   } else {
+    # Write the extraction out and read it back, since extract_parasitics alone left the corners'
+    # scenes without wire parasitics (setup +0.356 ns where the final report read -1.06 ns)
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/6_0_eco_extracted.spef
+    write_spef $spef
+    read_spef $spef
   }
 }
 
