@@ -59,12 +59,23 @@ $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb
 $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/5_route.odb
 	$(BACKEND_ORFS) do-finish do-gds
 
+# Sign-off's own extraction of the routed database, for the ECO. The stock final report extracts
+# nominal wires, and sign-off then read 0.7 ns more setup miss (run 10).
+ROUTED_SIGNOFF = $(BACKEND_WORK)/signoff_routed
+$(ROUTED_SIGNOFF)/parasitics.done: $(BACKEND_RESULTS)/6_final.gds $(SIGNOFF_CONFIG)
+	mkdir -p $(ROUTED_SIGNOFF)
+	sed -e 's#build/lathe_rcu/backend/eco/results/#build/lathe_rcu/backend/results/#' $(SIGNOFF_CONFIG) \
+	  > $(ROUTED_SIGNOFF)/lathe_rcu_routed.toml
+	signoff run $(ROUTED_SIGNOFF)/lathe_rcu_routed.toml --only parasitics -j $(BACKEND_THREADS) --out $(ROUTED_SIGNOFF)/run
+	touch $@
+
 # The ECO round writes the fill stage of a variant of its own, which is then finished and streamed
-$(ECO_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.gds flow/scripts/eco.tcl
+$(ECO_RESULTS)/6_final.gds: $(ROUTED_SIGNOFF)/parasitics.done flow/scripts/eco.tcl
 	mkdir -p $(ECO_RESULTS)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_INPUT=$(BACKEND_RESULTS)/6_final.odb ECO_INPUT_SDC=$(BACKEND_RESULTS)/6_final.sdc \
-	  ECO_DRC_REPORT=$(BACKEND_WORK)/reports/5_route_drc.rpt ECO_HOLD_MARGIN=0.03
+	  ECO_SPEF_DIR=$(ROUTED_SIGNOFF)/run/parasitics \
+	  ECO_DRC_REPORT=$(BACKEND_WORK)/reports/5_route_drc.rpt ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.05
 	$(ECO_ORFS) do-6_report do-gds
 
 # Hand-off views of the final database: GDS, LEF, Liberty at each corner in a session of its own,

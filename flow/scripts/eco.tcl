@@ -12,10 +12,12 @@ set block [ord::get_db_block]
 # Read sign-off's parasitics where a run has left them, else extract
 proc load_parasitics {} {
   set folder [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-  if {$folder ne "" && [file exists $folder/slow.spef] && [file exists $folder/fast.spef]} {
-    puts "ECO: parasitics from $folder"
-    read_spef -corner slow $folder/slow.spef
-    read_spef -corner fast $folder/fast.spef
+  set slow [lindex [glob -nocomplain $folder/slow*.spef] 0]
+  set fast [lindex [glob -nocomplain $folder/fast*.spef] 0]
+  if {$folder ne "" && $slow ne "" && $fast ne ""} {
+    puts "ECO: parasitics from $slow and $fast"
+    read_spef -corner slow $slow
+    read_spef -corner fast $fast
   } else {
     # Write the extraction out and read it back, since extract_parasitics alone left the corners'
     # scenes without wire parasitics (setup +0.356 ns where the final report read -1.06 ns)
@@ -53,10 +55,80 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# Take out each supply via whose pad meets the other supply's shape on the same layer. One VSS stack
+# from a Metal1 rail to a TopMetal1 strap passed through a VDD Metal5 strap that overlaps the rail by
+# 0.06 um (run 10, at 228.88 499.20 um), and its Metal5 pads shorted the two supplies. The TopVia1
+# pads of other stacks reach 0.13 um into the opposite net's Metal5 straps in the same way.
+set supply_shapes [dict create]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict lappend supply_shapes $name,[[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set removed 0
+foreach {name other} {VDD VSS VSS VDD} {
+  foreach swire [[$block findNet $name] getSWires] {
+    set doomed {}
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      lassign [$box getViaXY] x y
+      foreach shape [$via getBoxes] {
+        set layer [[$shape getTechLayer] getName]
+        if {![dict exists $supply_shapes $other,$layer]} continue
+        set left [expr {$x + [$shape xMin]}]
+        set bottom [expr {$y + [$shape yMin]}]
+        set right [expr {$x + [$shape xMax]}]
+        set top [expr {$y + [$shape yMax]}]
+        foreach rect [dict get $supply_shapes $other,$layer] {
+          lassign $rect other_left other_bottom other_right other_top
+          if {$left < $other_right && $other_left < $right && $bottom < $other_top && $other_bottom < $top} {
+            lappend doomed $box
+            break
+          }
+        }
+        if {[lsearch -exact $doomed $box] >= 0} break
+      }
+    }
+    foreach box [lsort -unique $doomed] {
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "ECO: $removed supply vias taken out"
+
+# Give each SRAM's last clock buffer more drive, since with sg13g2_buf_4 the clock pins of
+# u_log1h came to 0.497 ns of slew at the typical corner, over that corner's pin limit of 0.476 ns
+set swapped 0
+set stronger [[ord::get_db] findMaster sg13g2_buf_8]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm A_CLK] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "sg13g2_buf_4"} {
+      $driver swapMaster $stronger
+      incr swapped
+    }
+  }
+}
+puts "ECO: $swapped SRAM clock buffers swapped to sg13g2_buf_8"
+set sram_clock_swap [expr {$swapped > 0}]
+
 # Repair slew and capacitance on the extracted wires, then hold, then setup, where any of them misses.
 # The setup misses that no sizing can reach (an SRAM's access time) are left to the report.
 set repaired 0
-if {$hold_worst < 0 || $setup_worst < 0} {
+if {$hold_worst < 0 || $setup_worst < 0 || $sram_clock_swap} {
   remove_fillers
   global_route -start_incremental
   repair_design -verbose
@@ -64,7 +136,7 @@ if {$hold_worst < 0 || $setup_worst < 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
   if {$setup_worst < 0} {
-    repair_timing -setup -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
   }
 
   # Mend the hold misses that the repair leaves (RSZ-0064) with a delay cell at each failing pin,
@@ -130,7 +202,8 @@ if {$repaired || $router_markers} {
 }
 global_connect
 
-# Measure again and write the fill stage of this variant, which the final report and GDS read
+# Measure again on a fresh extraction, since the rerouted nets have left the sign-off parasitics
+unset -nocomplain ::env(ECO_SPEF_DIR)
 load_parasitics
 report_slack after
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
