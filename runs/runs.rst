@@ -147,6 +147,30 @@ parasitics.
      - 17
      - 3,358 router markers, 48 antenna nets
 
+   * - 10
+     - RTL of db08ddb rebuilt from synthesis with the grid's via stacks
+       narrowed to four cut columns; clock tree, global route with repair
+     - global route
+     - -0.093
+     - -0.093
+     - -0.355 slow, -0.419 fast
+     - 0
+     - n/a
+   * - 10
+     - as above; detailed routing to convergence with antenna repair, fill,
+       GDS
+     - detailed route
+     - -1.777
+     - -20.33
+     - -0.464 slow, -0.120 fast
+     - 0
+     - 0 router markers, 0 antenna nets
+
+Run 10's detailed-route figures are sign-off's, on its own extraction of the
+routed database before the ECO (``routed_run10.rst``). Its global route took
+17 minutes and its detailed route 56, with 53,266 routed nets and 2,712,323
+um2 of design area.
+
 Run 8's figures are those of its global-route database after antenna repair,
 which run 9 routed. Run 9's timing is sign-off's, on extracted parasitics in
 ``func`` (``detailed_route.rst``), and its area is 2,711,303 um2 with 53,938
@@ -178,5 +202,7 @@ Records
   the tree and the global-route failures.
 - ``detailed_route.rst``: runs 8 and 9, the router's markers under the trunks
   and the first whole sign-off run.
+- ``routed_run10.rst``: run 10, the narrowed via stacks, the converged
+  route, sign-off's extraction against the flow's and the ECO round.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.

@@ -55,25 +55,30 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Take out each supply via whose pad meets the other supply's shape on the same layer. One VSS stack
-# from a Metal1 rail to a TopMetal1 strap passed through a VDD Metal5 strap that overlaps the rail by
-# 0.06 um (run 10, at 228.88 499.20 um), and its Metal5 pads shorted the two supplies. The TopVia1
-# pads of other stacks reach 0.13 um into the opposite net's Metal5 straps in the same way.
-set supply_shapes [dict create]
+# Open a gap in a supply strap wherever a via pad of the other supply reaches into it. A VDD Metal5
+# strap that overlaps a VSS Metal1 rail by 0.06 um met the TopVia1 pads of that rail's stacks and
+# shorted the two supplies (run 10, at 228.88 499.20 um); 640 pads did so by up to 0.13 um. The
+# straps are cut under the other supply's TopMetal1 lines, where they have no via of their own, so
+# each piece keeps its own crossings. Taking the vias out instead left whole rails unconnected.
+proc overlapping {a b} {
+  lassign $a a_left a_bottom a_right a_top
+  lassign $b b_left b_bottom b_right b_top
+  return [expr {$a_left < $b_right && $b_left < $a_right && $a_bottom < $b_top && $b_bottom < $a_top}]
+}
+set gap_margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set straps [dict create]
 foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
-        dict lappend supply_shapes $name,[[$box getTechLayer] getName] \
-          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend straps $name,[[$box getTechLayer] getName] $box
       }
     }
   }
 }
-set removed 0
+set gaps [dict create]
 foreach {name other} {VDD VSS VSS VDD} {
   foreach swire [[$block findNet $name] getSWires] {
-    set doomed {}
     foreach box [$swire getWires] {
       if {![$box isVia]} continue
       set via [$box getBlockVia]
@@ -83,28 +88,58 @@ foreach {name other} {VDD VSS VSS VDD} {
       lassign [$box getViaXY] x y
       foreach shape [$via getBoxes] {
         set layer [[$shape getTechLayer] getName]
-        if {![dict exists $supply_shapes $other,$layer]} continue
-        set left [expr {$x + [$shape xMin]}]
-        set bottom [expr {$y + [$shape yMin]}]
-        set right [expr {$x + [$shape xMax]}]
-        set top [expr {$y + [$shape yMax]}]
-        foreach rect [dict get $supply_shapes $other,$layer] {
-          lassign $rect other_left other_bottom other_right other_top
-          if {$left < $other_right && $other_left < $right && $bottom < $other_top && $other_bottom < $top} {
-            lappend doomed $box
-            break
+        if {![dict exists $straps $other,$layer]} continue
+        set pad [list [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+          [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]]
+        foreach strap [dict get $straps $other,$layer] {
+          if {[overlapping $pad [list [$strap xMin] [$strap yMin] [$strap xMax] [$strap yMax]]]} {
+            if {[$strap getDX] > [$strap getDY]} {
+              dict lappend gaps $strap [list [expr {[lindex $pad 0] - $gap_margin}] [expr {[lindex $pad 2] + $gap_margin}]]
+            } else {
+              dict lappend gaps $strap [list [expr {[lindex $pad 1] - $gap_margin}] [expr {[lindex $pad 3] + $gap_margin}]]
+            }
           }
         }
-        if {[lsearch -exact $doomed $box] >= 0} break
       }
-    }
-    foreach box [lsort -unique $doomed] {
-      odb::dbSBox_destroy $box
-      incr removed
     }
   }
 }
-puts "ECO: $removed supply vias taken out"
+set cuts 0
+dict for {strap spans} $gaps {
+  set along [expr {[$strap getDX] > [$strap getDY]}]
+  set swire [$strap getSWire]
+  set layer [$strap getTechLayer]
+  set type [$strap getWireShapeType]
+  set left [$strap xMin]
+  set bottom [$strap yMin]
+  set right [$strap xMax]
+  set top [$strap yMax]
+  set from [expr {$along ? $left : $bottom}]
+  set end [expr {$along ? $right : $top}]
+  set pieces {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span gap_start gap_end
+    if {$gap_start > $from} {
+      lappend pieces [list $from $gap_start]
+    }
+    set from [expr {max($from, $gap_end)}]
+    incr cuts
+  }
+  if {$from < $end} {
+    lappend pieces [list $from $end]
+  }
+  odb::dbSBox_destroy $strap
+  foreach piece $pieces {
+    lassign $piece piece_start piece_end
+    if {$along} {
+      odb::dbSBox_create $swire $layer $piece_start $bottom $piece_end $top $type
+    } else {
+      odb::dbSBox_create $swire $layer $left $piece_start $right $piece_end $type
+    }
+  }
+}
+puts "ECO: [dict size $gaps] supply straps cut at $cuts via pads of the other supply"
+
 
 # Give each SRAM's last clock buffer more drive, since with sg13g2_buf_4 the clock pins of
 # u_log1h came to 0.497 ns of slew at the typical corner, over that corner's pin limit of 0.476 ns
@@ -132,6 +167,20 @@ if {$hold_worst < 0 || $setup_worst < 0 || $sram_clock_swap} {
   remove_fillers
   global_route -start_incremental
   repair_design -verbose
+
+  # Give the buffers that repair_design adds the drive of sg13g2_buf_4. It splits fanout with
+  # sg13g2_buf_1, whose new wires it cannot see yet: two such buffers of run 10 lost 1.2 and 1.5 ns
+  # driving 0.26 pF once routed, on the arbiter and core reset paths.
+  set strong_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+  set upsized 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      $inst swapMaster $strong_buffer
+      incr upsized
+    }
+  }
+  puts "ECO: $upsized new buffers of repair_design upsized to sg13g2_buf_4"
   if {$hold_worst < 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
@@ -193,7 +242,7 @@ if {$hold_worst < 0 || $setup_worst < 0 || $sram_clock_swap} {
 if {$repaired || $router_markers} {
   set_thread_count $::env(NUM_CORES)
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-  if {[check_antennas]} {
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
   }
