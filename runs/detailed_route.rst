@@ -95,10 +95,10 @@ which the global routes had not shown::
      1  249.1538    4.8172    3.1385    9.2033 ^ _09149_/Y (sg13g2_a221oi_1)
      1   52.1026    1.4825    2.3126   11.5159 v _09161_/Y (sg13g2_nand3_1)
 
-``lathe_rcu_ir_vdd.png`` and ``lathe_rcu_ir_vss.png`` show the static drop on
-Metal1 from sign-off's node voltages (``flow/scripts/views_ir_picture.tcl``),
-blue for none and red for the worst. It grows towards the south edge, away
-from the taps, and is worst under the lanes.
+The IR pictures of this run, made from sign-off's node voltages
+(``flow/scripts/views_ir_picture.tcl``), showed the drop growing towards the
+south edge, away from the taps, and worst under the lanes. They were replaced
+by those of run 10 (``routed_run10.rst``), which show the same pattern.
 
 The reset tree of the flow's placement repair carries the same slews
 (``fanout14584/X``, ``sg13g2_buf_1``, 1.94 ns). These are the misses that the

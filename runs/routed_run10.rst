@@ -104,3 +104,112 @@ database found 640 supply vias whose pads reach up to 0.13 um into the other
 supply's Metal5 strap in the same way. pdngen builds the Metal5 straps in a
 grid of their own and does not see the rails' stacks there. Sign-off counts
 the VDD-to-VSS pair once, at its first place.
+
+ECO round
+---------
+
+The ECO (``flow/scripts/eco.tcl``) read sign-off's parasitics of the routed
+database and made these edits before routing the touched nets again:
+
+- It cut the 44 supply straps that the other supply's via pads reach into,
+  640 cuts, each under a TopMetal1 line of the other supply, where the strap
+  has no via of its own. A first attempt took the 640 vias out instead, which
+  left whole VDD rails unconnected (``PSM-0069`` in the final report), since a
+  Metal5 strap runs along its rail across the whole core. With the cuts, both
+  supplies check connected.
+- It gave the 11 SRAMs' last clock buffers the drive of ``sg13g2_buf_8``.
+- ``repair_design`` added 49 buffers for slew, capacitance and fanout, which
+  were then upsized to ``sg13g2_buf_4``. A first ECO had left them at
+  ``sg13g2_buf_1``, and two of them lost 1.2 and 1.5 ns each once routed.
+- Hold repair added 273 buffers (margin 0.05 ns), and setup repair resized
+  49 cells.
+
+The router needed three antenna rounds (26, then 2, then 0 nets) and ended
+with no marker. The whole ECO took 68 minutes on 8 threads.
+
+.. list-table:: Sign-off, slow corner, ``func``
+   :header-rows: 1
+
+   * - Figure
+     - Routed, before the ECO
+     - After the ECO
+   * - setup WNS
+     - -1.777 ns (58 endpoints)
+     - -0.882 ns (8 endpoints)
+   * - setup TNS
+     - -20.27 ns
+     - -1.157 ns
+   * - hold WNS, slow / fast
+     - -0.464 / -0.120 ns
+     - met in every mode and corner
+   * - pins over the slew limit
+     - 107
+     - 16
+   * - pins over the capacitance limit
+     - 64
+     - 35
+   * - supply short on Metal5
+     - 1 pair (VDD to VSS)
+     - see below
+
+The last setup misses run through the arbiter's entry multiplexer. A
+single-drive gate still drives a routed wire of 154 fF, which also gives the
+worst slew::
+
+   1  154.0161    3.0114    1.9603    8.1289 ^ _08842_/Y (sg13g2_a221oi_1)
+   1   65.2271    1.4799    2.0707   10.1996 v _08848_/Y (sg13g2_nand4_1)
+
+After global routing the same path had missed by only 0.093 ns. The loss
+comes from the routed wire behind gates that have no stronger variant in the
+kit, so the fix is a buffer at such outputs in the next ECO round, not a change
+of the logic.
+
+Whole sign-off run after the ECO
+--------------------------------
+
+``make signoff`` ran the whole ``signoff run`` on the ECO'd database and GDS.
+Passed: lock, design, size, structure, bench, coverage, mutants, equiv,
+crossings, gatesim, antenna, placement, parasitics, power, corners, grid,
+constrained, exceptions, sdc, macros and ir. Each of these also printed a
+failing item for its stale pending row, which this version removes. Hold is
+met in every mode and corner, and setup in ``shift``. The misses are in
+``signoff/pending``: setup at slow in ``func`` and ``bist`` (-0.882 ns), the
+electrical limits, 20 clock pins over 150 ps at typical, and the DRC rules
+that the grid breaks.
+
+The static drop is 11.4 mV (0.95%) on VDD and 10.4 mV (0.86%) on VSS at the
+peak workload's 72.7 mW, against run 9's 0.55%. The narrower stacks and the
+strap cuts put more current through each remaining via. The project's
+current-density check on the IR run's currents, at 1.25 times, finds at most
+57.7% of the technology LEF's limit (a Metal1 rail beside a stack) and 15.5%
+on the vias::
+
+  Metal1       57.7%  VSS      0.203 mA  1732.25 75.60 to 1732.51 75.60, 0.44 um wide
+  Via1         15.5%  VDD      0.199 mA  1644.16 71.82, 4 cuts
+  TopMetal1     3.4%  VDD     16.200 mA  1253.75 1764.04 to 1258.79 1730.12, 40 um wide
+
+On sign-off's final netlist the project's own scripts passed: the scan shift
+through all 16 chains (11,263 of 11,263 flops), the memory BIST with all 11
+macros passing (``STATUS`` after 10,601 cycles), the four-state simulation,
+and each of the four checks failing on its bad input.
+
+DRC and LVS
+-----------
+
+The run before the ECO gave the first DRC figures of the routed block. The
+kit's deck found 1,129 markers, all in the grid::
+
+   TV1.a  376   TopVia1 width: cuts of a rail's stack and of a Metal5 strap's via merge
+   TV1.b  681   TopVia1 space: the same cuts 0.26 um apart
+   M5.b    62   Metal5 space: a stack's Metal5 pad within 0.21 um of the other supply's strap
+   Slt.c.TM1 10 TopMetal1 wider than 30 um without a slit: the ten 40 um trunks
+
+The Metal5 straps stand at a 30 um pitch, which drifts against the 3.78 um
+rows, so that along some rows a strap lies over a rail. Where such a rail's
+stack meets a TopMetal1 line of its own supply, the stack and the strap's via
+put two TopVia1 arrays on top of each other. The next grid places the straps
+at a multiple of the row pitch, midway between two rails, and builds each
+trunk from two 19 um stripes with a 2 um slit. Both need a rebuild from the
+floorplan. DRC of this block takes over two hours here, so the run after the
+ECO had not finished its DRC and LVS when this record was written. The LVS
+before the ECO failed only on the supply short that the ECO cuts out.

@@ -166,17 +166,29 @@ parasitics.
      - 0
      - 0 router markers, 0 antenna nets
 
+   * - 10
+     - as above; ECO on sign-off's parasitics (strap cuts, SRAM clock
+       buffers, repair), streamed again
+     - ECO, sign-off
+     - -0.882
+     - -1.157
+     - met
+     - 0
+     - 0 router markers, 0 antenna nets
+
 Run 10's detailed-route figures are sign-off's, on its own extraction of the
 routed database before the ECO (``routed_run10.rst``). Its global route took
 17 minutes and its detailed route 56, with 53,266 routed nets and 2,712,323
-um2 of design area.
+um2 of design area, and 2,718,127 um2 after the ECO. ``lathe_rcu_routed.png`` is
+its routed layout after the ECO, and ``lathe_rcu_ir_vdd.png`` and
+``lathe_rcu_ir_vss.png`` its static drop on Metal1.
 
 Run 8's figures are those of its global-route database after antenna repair,
 which run 9 routed. Run 9's timing is sign-off's, on extracted parasitics in
 ``func`` (``detailed_route.rst``), and its area is 2,711,303 um2 with 53,938
 cells and 502,731 fill cells. Its detailed routing took 66 minutes, and
-finishing and streaming 6 minutes. ``lathe_rcu_routed.png`` is its routed
-layout.
+finishing and streaming 6 minutes. Its layout and IR pictures were replaced by
+those of run 10.
 
 ``lathe_rcu_congestion_run8.png`` is the global-route congestion map of run
 8. The dark columns are the ten TopMetal1 trunks and the straps between them,

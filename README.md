@@ -9,37 +9,41 @@ failing cycles into a 1,024-entry fail log that the host reads by DMA. It is
 one flat block, `lathe_rcu`, in IHP SG13G2 at 120 MHz, with about 31,000
 standard cells and 11 two-port SRAMs.
 
-![Placed layout](runs/lathe_rcu_placed.png)
+![Routed layout](runs/lathe_rcu_routed.png)
 
-The picture is the placed block of placement run 4 (2830.56 um by 1769.04
-um): the three SRAM strips in the north half, `u_seed` at the west end of the
-logic band, the ten TopMetal1 trunks under the north supply taps, and all 529
-signal pins on the south edge.
+The picture is the routed block of run 10 after its ECO (2830.56 um by
+1769.04 um, supply wires hidden): the three SRAM strips in the north half,
+`u_seed` at the west end of the logic band, the lanes under the response pins
+and all 529 signal pins on the south edge.
 
-**The block is not signed off.** The committed flow runs from synthesis to
-the GDS, but no run has finished detailed routing yet: the first one had
-30,091 router violations after its initial iteration and was still running
-when this version was made. Its global route left its overflow under the
-TopMetal1 trunks, where the grid's via stacks block Metal2 and Metal4
-(`runs/global_route.rst`, `runs/grid_via_stacks.rst`). No whole sign-off run has been made, and every
-check that needs the routed database stands in `signoff/pending`.
+**The block is not signed off.** Run 10 took the frozen RTL from synthesis to
+a routed, streamed GDS with no router marker and no antenna violation, and
+through an ECO round. Its whole sign-off runs are recorded in
+`runs/routed_run10.rst`, and every check that still fails stands in
+`signoff/pending` with its figure. The largest open items are the kit's DRC
+rules that the power grid breaks (TopVia1 width and spacing where the Metal5
+straps meet the rails' via stacks, and the TopMetal1 slit rule on the 40 um
+trunks) and the last setup and electrical misses.
 
 ## Targets
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.093 ns worst setup slack in `func`, placed, ideal clocks | placement run 4 |
-| Hold at slow and fast, 50 ps uncertainty | +0.054 ns at slow, +0.045 ns at fast after the clock tree and its repair, placement parasitics (sign-off not yet run) | clock tree run of `runs/scan_clock_tree.rst` |
-| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks | `make early` on the placed database |
-| Starting utilization 50% | 50.02% at the floorplan, 50.87% after placement repair | placement run 4 |
-| Static IR drop within 2% per rail at 1.25 times peak power | not yet run | |
-| Grid and via current under 70% of the LEF's DC limit at 125 C | not yet run | |
+| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | -0.882 ns worst setup slack in `func` and `bist` (8 endpoints, arbiter entry multiplexer), met in `shift`; sign-off, extracted parasitics | run 10 after its ECO |
+| Hold at slow and fast, 50 ps uncertainty | met in every mode at slow, typical and fast | run 10 after its ECO |
+| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks; port slack inside the setup figure above | run 10 after its ECO |
+| Starting utilization 50% | 50.02% at the floorplan (frozen outline, see RTL freeze) | run 10 |
+| Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 0.95% on VDD (11.4 mV) and 0.86% on VSS (10.4 mV) at the peak workload's 72.7 mW, fed at the ten north taps; at 1.25 times peak about 1.19% | run 10 after its ECO |
+| Grid and via current under 70% of the LEF's DC limit at 125 C | worst 57.7% of the limit (a Metal1 rail beside a stack), vias at most 15.5%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 10 after its ECO |
+| DRC and LVS clean | not met: the grid breaks TopVia1, Metal5 spacing and TopMetal1 slit rules (1,129 markers before the ECO); LVS found a supply short before the ECO, which the ECO mends (see `signoff/pending`) | run 10 |
 | Response pin to fail flag at most four cycles | 4 cycles | bench `test=workload` |
 | Pattern of N shifts in at most N + 8 cycles | N + 8 in every timed pattern | bench `test=workload`, `test=mixed` at D = 1 and 16 |
-| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,953 after synthesis at a queue depth of 6 | first synthesis of the flow |
+| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,953 after synthesis at a queue depth of 6; 29,398 counted by sign-off on the final netlist | run 10 |
 
 Figures from the bench are those of `signoff run signoff/lathe_rcu.toml --only
-bench`; the placement figures are in `runs/`.
+bench`. The layout figures are those of the whole `signoff run` on run 10's
+ECO'd database (`make signoff`), recorded with the run before the ECO in
+`runs/routed_run10.rst`.
 
 ## Verification
 
@@ -72,10 +76,11 @@ cannot fire there; `scripts/sim_four_state.sh` covers that in Icarus.
 ## RTL freeze
 
 The RTL is frozen at the sources of commit db08ddb, which are unchanged in
-this version. The last routed runs called for no further RTL change: after
-global routing and its repair, run 9 missed setup by only 0.041 ns at the slow
-corner, and its larger routed misses came from the unfinished detailed route
-(`runs/detailed_route.rst`). At 50% utilization the frozen netlist gives this
+this version. The routed runs called for no further RTL change. After global
+routing and its repair, run 10 missed setup by only 0.093 ns at the slow
+corner. Its routed misses run through single-drive gates of the arbiter's
+entry multiplexer that drive long routed wires (`runs/routed_run10.rst`), which
+a buffer at the gate's output mends without a change of the logic. At 50% utilization the frozen netlist gives this
 outline, which `FROZEN_DIE` in `flow/config.mk` now holds fixed:
 
 | | Width (um) | Height (um) | Area (mm2) |
@@ -136,5 +141,6 @@ timing script across levels does not apply.
 | `timing`, `picture` | placed timing report and the layout picture |
 | `stitch`, `cts`, `grt`, `route`, `gds`, `eco` | back-end stages in `build/lathe_rcu/backend/`, from the placed database |
 | `views` | hand-off views of the final database: GDS, LEF, Liberty (slow, typical, fast, each in a run of its own), netlist, SPEF, SDC |
+| `eco` | sign-off's extraction of the routed database, then the scripted ECO round on it (`flow/scripts/eco.tcl`), finished and streamed |
 | `signoff` | the whole `signoff run` on the final database, then the project's own checks |
 | `check-four-state`, `check-bist-netlist`, `check-scan`, `check-current-density`, `check-own-faults` | the project's own checks |
