@@ -251,10 +251,13 @@ if {$repaired || $router_markers} {
 }
 global_connect
 
+# Write the fill stage of this variant, which the final report and GDS read, before any extraction:
+# extract_parasitics drops the router's minimum-area patches, and run 10's ECO lost 9,840 of them
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+
 # Measure again on a fresh extraction, since the rerouted nets have left the sign-off parasitics
 unset -nocomplain ::env(ECO_SPEF_DIR)
 load_parasitics
 report_slack after
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc

@@ -57,10 +57,13 @@ foreach left [lrange $taps 0 end-1] right [lrange $taps 1 end] {
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # Metal5 straps across the whole core. They form a grid of their own, because in the rails' grid
-# pdngen's channel repair stops with PDN-0179. Their 30 um pitch puts a VDD strap over the 47 um
-# of every SRAM's VDD! pin, which reaches only that far from the macro's pin edge.
+# pdngen's channel repair stops with PDN-0179. The pitch of eight rows (30.24 um) and the offset
+# keep every strap midway between two rails: at a pitch of 30 um a strap drifted over the rails,
+# where the rails' TopVia1 pads shorted it to the other supply and merged with its own vias' cuts
+# (run 10). The pitch still puts a VDD strap over the 47 um of every SRAM's VDD! pin, which reaches
+# only that far from the macro's pin edge.
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 30.0 -spacing 13.0 -offset 5.0 -starts_with POWER
+add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 30.24 -spacing 13.12 -offset 5.67 -starts_with POWER
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # Join each SRAM's Metal4 supply pins to the Metal5 straps that cross it
