@@ -174,8 +174,9 @@ constrained, exceptions, sdc, macros and ir. Each of these also printed a
 failing item for its stale pending row, which this version removes. Hold is
 met in every mode and corner, and setup in ``shift``. The misses are in
 ``signoff/pending``: setup at slow in ``func`` and ``bist`` (-0.882 ns), the
-electrical limits, 20 clock pins over 150 ps at typical, and the DRC rules
-that the grid breaks.
+electrical limits, 20 clock pins over 150 ps at typical, the router's
+minimum-area markers that the ECO brought (below), and the DRC rules that the
+grid breaks.
 
 The static drop is 11.4 mV (0.95%) on VDD and 10.4 mV (0.86%) on VSS at the
 peak workload's 72.7 mW, against run 9's 0.55%. The narrower stacks and the
@@ -207,9 +208,27 @@ kit's deck found 1,129 markers, all in the grid::
 The Metal5 straps stand at a 30 um pitch, which drifts against the 3.78 um
 rows, so that along some rows a strap lies over a rail. Where such a rail's
 stack meets a TopMetal1 line of its own supply, the stack and the strap's via
-put two TopVia1 arrays on top of each other. The next grid places the straps
-at a multiple of the row pitch, midway between two rails, and builds each
-trunk from two 19 um stripes with a 2 um slit. Both need a rebuild from the
-floorplan. DRC of this block takes over two hours here, so the run after the
+put two TopVia1 arrays on top of each other. ``flow/scripts/pdn.tcl`` now
+places the straps at a pitch of eight rows (30.24 um), midway between two
+rails. On the floorplan of the frozen netlist that leaves no via pad of one
+supply in a strap of the other (640 with the 30 um pitch) and no two TopVia1
+cuts of different vias under 0.42 um apart (2,532 pairs), measured by a scan of
+the grid's shapes. That grid has not been routed yet. The trunks still need a
+slit: two 19 um stripes with a 2 um gap would keep each under 30 um. DRC of this block takes over two hours here, so the run after the
 ECO had not finished its DRC and LVS when this record was written. The LVS
 before the ECO failed only on the supply short that the ECO cuts out.
+
+Routing check after the ECO
+---------------------------
+
+The routing check of the run after the ECO found what the run before it had
+not::
+
+   fail rules/Min_Area/Metal2: 8005 ... rules/Min_Area/Metal3: 1347 ... rules/Min_Area/Metal4: 488
+   note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The ECO measured its result on a fresh extraction before it wrote the
+database, and the extraction dropped the router's minimum-area patches.
+``flow/scripts/eco.tcl`` now writes the database first. The mended ECO has not
+been run, so the ECO'd database of run 10 keeps these 9,840 markers, and the
+kit's deck will count them too.

@@ -23,7 +23,9 @@ through an ECO round. Its whole sign-off runs are recorded in
 `signoff/pending` with its figure. The largest open items are the kit's DRC
 rules that the power grid breaks (TopVia1 width and spacing where the Metal5
 straps meet the rails' via stacks, and the TopMetal1 slit rule on the 40 um
-trunks) and the last setup and electrical misses.
+trunks), the router's minimum-area patches that the ECO lost, and the last
+setup and electrical misses. The grid's Metal5 straps and the ECO script are
+mended in this version, but not yet run through routing.
 
 ## Targets
 
