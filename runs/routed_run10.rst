@@ -214,7 +214,14 @@ rails. On the floorplan of the frozen netlist that leaves no via pad of one
 supply in a strap of the other (640 with the 30 um pitch) and no two TopVia1
 cuts of different vias under 0.42 um apart (2,532 pairs), measured by a scan of
 the grid's shapes. That grid has not been routed yet. The trunks still need a
-slit: two 19 um stripes with a 2 um gap would keep each under 30 um. DRC of this block takes over two hours here, so the run after the
+slit. A trial at the floorplan that built each trunk from two 19 um stripes
+with a 2 um gap left the ten north supply pins unconnected::
+
+   [WARNING PSM-0038] Unconnected shape on net VDD at (131.530um, 1764.040um) - (151.530um, 1769.040um), layer: TopMetal1.
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The cause was not found in this session, so that change is not in the flow
+and Slt.c.TM1 stays open. DRC of this block takes over two hours here, so the run after the
 ECO had not finished its DRC and LVS when this record was written. The LVS
 before the ECO failed only on the supply short that the ECO cuts out.
 
