@@ -170,7 +170,7 @@ Whole sign-off run after the ECO
 ``make signoff`` ran the whole ``signoff run`` on the ECO'd database and GDS.
 Passed: lock, design, size, structure, bench, coverage, mutants, equiv,
 crossings, gatesim, antenna, placement, parasitics, power, corners, grid,
-constrained, exceptions, sdc, macros and ir. Each of these also printed a
+constrained, exceptions, sdc, macros, ir, rtl and lvs. Each of these also printed a
 failing item for its stale pending row, which this version removes. Hold is
 met in every mode and corner, and setup in ``shift``. The misses are in
 ``signoff/pending``: setup at slow in ``func`` and ``bist`` (-0.882 ns), the
@@ -220,10 +220,16 @@ with a 2 um gap left the ten north supply pins unconnected::
    [WARNING PSM-0038] Unconnected shape on net VDD at (131.530um, 1764.040um) - (151.530um, 1769.040um), layer: TopMetal1.
    [ERROR PSM-0069] Check connectivity failed on VDD.
 
-The cause was not found in this session, so that change is not in the flow
-and Slt.c.TM1 stays open. DRC of this block takes over two hours here, so the run after the
-ECO had not finished its DRC and LVS when this record was written. The LVS
-before the ECO failed only on the supply short that the ECO cuts out.
+The cause has not been found yet, so that change is not in the flow and
+Slt.c.TM1 stays open.
+
+The LVS before the ECO failed only on the supply short::
+
+   fail shorts: 1 shorts: VDD [_07302_/VDD (969.36, 765.45)] with VSS [_07302_/VSS (969.36, 765.45)]
+
+The LVS after the ECO passed all its items (opens, shorts, ports and
+devices). DRC of this block takes over two hours here, so neither run had
+finished its DRC when this record was written.
 
 Routing check after the ECO
 ---------------------------

@@ -37,7 +37,7 @@ mended in this version, but not yet run through routing.
 | Starting utilization 50% | 50.02% at the floorplan (frozen outline, see RTL freeze) | run 10 |
 | Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 0.95% on VDD (11.4 mV) and 0.86% on VSS (10.4 mV) at the peak workload's 72.7 mW, fed at the ten north taps; at 1.25 times peak about 1.19% | run 10 after its ECO |
 | Grid and via current under 70% of the LEF's DC limit at 125 C | worst 57.7% of the limit (a Metal1 rail beside a stack), vias at most 15.5%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 10 after its ECO |
-| DRC and LVS clean | not met: the grid breaks TopVia1, Metal5 spacing and TopMetal1 slit rules (1,129 markers before the ECO); LVS found a supply short before the ECO, which the ECO mends (see `signoff/pending`) | run 10 |
+| DRC and LVS clean | LVS clean after the ECO, which cut out the grid's supply short. DRC not met: before the ECO the grid broke TopVia1, Metal5 spacing and TopMetal1 slit rules (1,129 markers), and the run after the ECO had not finished its DRC (see `signoff/pending`) | run 10 |
 | Response pin to fail flag at most four cycles | 4 cycles | bench `test=workload` |
 | Pattern of N shifts in at most N + 8 cycles | N + 8 in every timed pattern | bench `test=workload`, `test=mixed` at D = 1 and 16 |
 | About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,953 after synthesis at a queue depth of 6; 29,398 counted by sign-off on the final netlist | run 10 |
