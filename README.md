@@ -18,9 +18,11 @@ and all 529 signal pins on the south edge.
 
 **The block is not signed off.** Run 10 took the frozen RTL from synthesis to
 a routed, streamed GDS with no router marker and no antenna violation, and
-through an ECO round. Its whole sign-off runs are recorded in
-`runs/routed_run10.rst`, and every check that still fails stands in
-`signoff/pending` with its figure. The largest open items are the kit's DRC
+through an ECO round. Its `signoff run`s before and after the ECO are
+recorded in `runs/routed_run10.rst`. Every check but DRC gave its verdict,
+and every check that still fails stands in `signoff/pending` with its
+figure. DRC of this block takes over two hours, and neither run had finished
+it when this version was made. The largest open items are the kit's DRC
 rules that the power grid breaks (TopVia1 width and spacing where the Metal5
 straps meet the rails' via stacks, and the TopMetal1 slit rule on the 40 um
 trunks), the router's minimum-area patches that the ECO lost, and the last
