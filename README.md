@@ -143,7 +143,7 @@ timing script across levels does not apply.
 | `early` | `signoff run --early` on the placed database |
 | `check-floorplan`, `check-floorplan-fault` | floorplan and scan targets, and the same check on damaged copies |
 | `timing`, `picture` | placed timing report and the layout picture |
-| `stitch`, `cts`, `grt`, `route`, `gds`, `eco` | back-end stages in `build/lathe_rcu/backend/`, from the placed database |
+| `stitch`, `cts`, `grt`, `route`, `gds` | back-end stages in `build/lathe_rcu/backend/`, from the placed database |
 | `views` | hand-off views of the final database: GDS, LEF, Liberty (slow, typical, fast, each in a run of its own), netlist, SPEF, SDC |
 | `eco` | sign-off's extraction of the routed database, then the scripted ECO round on it (`flow/scripts/eco.tcl`), finished and streamed |
 | `signoff` | the whole `signoff run` on the final database, then the project's own checks |
