@@ -506,8 +506,11 @@ TopMetal1 pin 20 um wide, and these are the only supply pins of the block.
      - 15%, 35%, 55%, 75%, 95%
      - 405, 945, 1,485, 2,025, 2,565
 
-Below each tap a TopMetal1 trunk at least 40 um wide runs across the whole
-core height, with regular TopMetal1 straps between the trunks. Metal5 straps
+Below each tap a TopMetal1 trunk of 40 um of metal runs across the whole
+core height, with regular TopMetal1 straps between the trunks. TopMetal1
+wider than 30 um needs a slit (Slt.c.TM1), so each trunk is built as two
+20 um stripes 3 um apart, the first centred on its tap, joined by 10 um
+bridges at six heights. Metal5 straps
 run east to west across the whole core and meet the Metal4 supply pins of
 the macros, and Metal1 rails feed the rows. Over the macros Metal1 to Metal4
 are blocked and Metal5 runs east to west, so TopMetal1 is the only layer that
@@ -549,13 +552,13 @@ or 19.2 mV at 1.2 V. The drop is shared out between the layers as follows.
      - 19
 
 At an estimated peak power of 100 mW the block draws 100 mW / 1.2 V = 83 mA,
-taken as 85 mA a rail, or 17 mA a tap. A TopMetal1 trunk 40 um wide and
-1,688 um long has 0.021 ohm/sq x 1,688 / 40 = 0.89 ohm. With the tap's 17 mA
+taken as 85 mA a rail, or 17 mA a tap. A TopMetal1 trunk of 40 um of metal
+and 1,688 um long has 0.021 ohm/sq x 1,688 / 40 = 0.89 ohm. With the tap's 17 mA
 drawn evenly along it, the trunk drops 17 mA x 0.89 ohm / 2 = 7.5 mV, inside
 its 8 mV share. The load is heavier in the logic band at the far end, which
 the TopMetal1 straps between the trunks must make up. A first estimate needs
-about 12% of TopMetal1 a rail. A 20 um trunk would drop twice as much, which
-is why the trunks are at least 40 um wide.
+about 12% of TopMetal1 a rail. A single 20 um stripe would drop twice as
+much, which is why each trunk has two.
 
 Current density
 ~~~~~~~~~~~~~~~

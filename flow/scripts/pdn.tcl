@@ -22,8 +22,11 @@ set grid [expr {[[ord::get_db_tech] getManufacturingGrid] / double($dbu)}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
-# TopMetal1 trunks under the taps, from the north edge across the whole core
-set trunk_width 40.0
+# TopMetal1 trunks under the taps, from the north edge across the whole core. Each trunk is two
+# 20 um stripes 3 um apart, the first centred on its tap, because TopMetal1 wider than 30 um needs
+# a slit (Slt.c.TM1). pdn_post.tcl joins each pair with bridges.
+set trunk_width 20.0
+set trunk_gap 3.0
 set taps {}
 foreach fraction {0.05 0.25 0.45 0.65 0.85} {
   lappend taps [list [expr {round($fraction * $die_width / $grid) * $grid}] VDD]
@@ -34,8 +37,10 @@ foreach fraction {0.15 0.35 0.55 0.75 0.95} {
 set taps [lsort -real -index 0 $taps]
 foreach tap $taps {
   lassign $tap center net
-  add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -nets $net -number_of_straps 1 \
-    -pitch $core_width -offset [expr {$center - $trunk_width / 2 - $core_west}] -extend_to_boundary
+  foreach west [list [expr {$center - $trunk_width / 2}] [expr {$center + $trunk_width / 2 + $trunk_gap}]] {
+    add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -nets $net -number_of_straps 1 \
+      -pitch $core_width -offset [expr {$west - $core_west}] -extend_to_boundary
+  }
 }
 
 # Regular TopMetal1 straps at a third and two thirds of each gap between trunks, each taking the
