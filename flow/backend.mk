@@ -17,6 +17,12 @@ export BACKEND_SDC = $(SDC_FILE)
 # SRAM clock pins lead the registers beside them by this much at the slow corner (ns)
 export SRAM_CLOCK_LEAD = 0.3
 export SRAM_CLOCK_BUFFER = sg13g2_buf_4
+# Setup margin of the repairs after the tree and after global routing (ns), and the slew and
+# capacitance margins of the repair on the global routes (%). The routed wires of run 10 came out
+# longer than their estimates, and sign-off read 1.78 ns of setup where global routing read 0.09.
+export REPAIR_SETUP_MARGIN = 0.1
+export REPAIR_SLEW_MARGIN = 20
+export REPAIR_CAP_MARGIN = 20
 
 # Global routing
 # flow/scripts/route_global.tcl stands in for the stock step, and these settings are for it

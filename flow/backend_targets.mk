@@ -46,11 +46,11 @@ $(BACKEND_RESULTS)/3_place.odb: $(BACKEND_PLACED) flow/scripts/scan_stitch.tcl
 check-scan-stitch: $(BACKEND_RESULTS)/3_place.odb
 	OUT=$(BACKEND_WORK)/checks/scan scripts/sim_scan.sh $(BACKEND_RESULTS)/3_6_scan.v
 
-$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(wildcard flow/scripts/cts_*.tcl)
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(wildcard flow/scripts/cts_*.tcl) flow/scripts/wire_rc.tcl
 	$(BACKEND_ORFS) do-4_1_cts do-4_cts
 
 # Global routing by a script of our own; detailed routing then goes on in the stock flow
-$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/scripts/route_global.tcl
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/scripts/route_global.tcl flow/scripts/wire_rc.tcl
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb
@@ -75,7 +75,8 @@ $(ECO_RESULTS)/6_final.gds: $(ROUTED_SIGNOFF)/parasitics.done flow/scripts/eco.t
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_INPUT=$(BACKEND_RESULTS)/6_final.odb ECO_INPUT_SDC=$(BACKEND_RESULTS)/6_final.sdc \
 	  ECO_SPEF_DIR=$(ROUTED_SIGNOFF)/run/parasitics \
-	  ECO_DRC_REPORT=$(BACKEND_WORK)/reports/5_route_drc.rpt ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.05
+	  ECO_DRC_REPORT=$(BACKEND_WORK)/reports/5_route_drc.rpt ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.15 \
+	  ECO_WEAK_DRIVER_CAP=0.06 ECO_WEAK_DRIVER_SLACK=0.5
 	$(ECO_ORFS) do-6_report do-gds
 
 # Hand-off views of the final database: GDS, LEF, Liberty at each corner in a session of its own,

@@ -5,6 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
+source $::env(FLOW_SCRIPTS)/wire_rc.tcl
 estimate_parasitics -placement
 
 # Arrival of the rising clock at a pin, at the slow corner, midway between early and late. The search
@@ -212,6 +213,38 @@ dict for {macro iterms} $by_macro {
     [$macro getName] [$net getName] [expr {$stage + 1}] $actual [expr {$register_mean - $actual}]]
 }
 
+# Give each clock sink far from its driver a buffer of its own beside it. The tree builder hangs
+# some registers and clock gates of sparse gated trees on upper tree nets, and at 500 to 900 um from
+# the driver their clock pins reached 0.2 to 0.34 ns of slew at the typical corner (run 10).
+set far_sink [expr {300 * $dbu}]
+set sink_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  lassign [iterm_center $driver] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^sg13g2_(buf|clkbuf|inv)_} [$master getName]]} continue
+    lassign [iterm_center $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_sink} continue
+    set name [iterm_name $iterm]
+    set stem [string map {/ _ . _ [ _ ] _ \\ _ \$ _} $name]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_sink_buffer_$stem -net_name clock_sink_$stem
+    [$iterm getNet] setSigType CLOCK
+    incr sink_buffers
+  }
+}
+puts "Clock tree: $sink_buffers clock sinks over 300 um from their driver given a buffer"
+
 # Legalize the new buffers, then constrain with the built tree
 detailed_placement
 estimate_parasitics -placement
@@ -243,6 +276,7 @@ proc report_tree {stage} {
 report_tree "before repair"
 
 # Repair setup and hold at both corners, then legalize
+set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -44,9 +44,13 @@ if {[ord::openroad_gui_compiled]} {
 # (GRT-0232).
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_SCRIPTS)/wire_rc.tcl
 estimate_parasitics -global_routing
+set ::env(SLEW_MARGIN) $::env(REPAIR_SLEW_MARGIN)
+set ::env(CAP_MARGIN) $::env(REPAIR_CAP_MARGIN)
 repair_design_helper
 estimate_parasitics -global_routing
+set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 global_route -congestion_iterations 15 -allow_congestion -verbose \
