@@ -181,6 +181,44 @@ if {$hold_worst < 0 || $setup_worst < 0 || $sram_clock_swap} {
     }
   }
   puts "ECO: $upsized new buffers of repair_design upsized to sg13g2_buf_4"
+
+  # Buffer the long nets that a single-drive cell drives on paths near the setup limit. In run 10 an
+  # sg13g2_a221oi_1 drove 154 fF of routed wire at 3 ns of slew on the arbiter's entry multiplexer,
+  # and repair_timing's own buffering failed there (RSZ-0075).
+  set weak_buffered 0
+  set weak_upsized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} continue
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_.*_1$} $master_name] || [string match sg13g2_dlygate* $master_name]} continue
+    set driver_name "[$inst getName]/[[$driver getMTerm] getName]"
+    set sta_net [get_nets -of_objects [get_pins $driver_name]]
+    if {[$sta_net capacitance [sta::find_scene slow] max] < 1e-12 * $::env(ECO_WEAK_DRIVER_CAP)} continue
+    if {[get_property [get_pins $driver_name] slack_max] > $::env(ECO_WEAK_DRIVER_SLACK)} continue
+    if {$master_name eq "sg13g2_buf_1"} {
+      $inst swapMaster $strong_buffer
+      incr weak_upsized
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set load_pins [lmap iterm $loads {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+      -buffer_name eco_drive_$weak_buffered -net_name eco_drive_net_$weak_buffered
+    incr weak_buffered
+  }
+  puts "ECO: $weak_buffered long nets behind single-drive cells buffered and $weak_upsized sg13g2_buf_1 upsized, to sg13g2_buf_4"
   if {$hold_worst < 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
