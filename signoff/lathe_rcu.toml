@@ -27,6 +27,12 @@ sdc = ["flow/constraints/lathe_rcu_shift.sdc"]
 name = "bist"
 sdc = ["flow/constraints/lathe_rcu_bist.sdc"]
 
+# The kit's extra DRC rules are left out, as a release run leaves them out for a design of over
+# 10,000 cells. On this 5 mm2 block two of their decks had run for over two hours without finishing
+# when run 10's sign-off was stopped, while the main decks finished in under an hour.
+[decks]
+extra_rules = false
+
 # Power at the peak workload. The supply enters only at the ten TopMetal1 taps on the north
 # edge, which are the block's only supply pins, so the drop is computed from those.
 [power]
