@@ -5,6 +5,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_INPUT_SDC)
+
+# Keep scan_en out of the setup repair. Every sign-off mode holds it by case analysis, and the flow's
+# constraints leave it free only to size its tree and to time the shift paths; run 11's repair after
+# the tree spent itself on scan_en paths to clk_ring registers, which no mode times.
+set_false_path -setup -from [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]

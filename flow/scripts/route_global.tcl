@@ -45,6 +45,10 @@ if {[ord::openroad_gui_compiled]} {
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_SCRIPTS)/wire_rc.tcl
+
+# Keep scan_en out of the setup repair. Every sign-off mode holds it by case analysis; the flow's
+# constraints leave it free to size its tree and to time the shift paths.
+set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -global_routing
 set ::env(SLEW_MARGIN) $::env(REPAIR_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(REPAIR_CAP_MARGIN)
