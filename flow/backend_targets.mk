@@ -10,6 +10,8 @@ ECO_RESULTS = $(ECO_WORK)/results
 VIEWS_DIR = $(BACKEND_WORK)/views
 SIGNOFF_CONFIG ?= signoff/lathe_rcu.toml
 SIGNOFF_OUT ?= build/signoff/lathe_rcu
+# --record writes the run's figures to runs/signoff.csv, which the record check holds later runs to
+SIGNOFF_ARGS ?=
 BACKEND_THREADS = 8
 
 orfs_in = $(MAKE) --no-print-directory -C $(ORFS_DIR) DESIGN_CONFIG=$(BACKEND_CONFIG) NUM_CORES=$(BACKEND_THREADS) \
@@ -97,7 +99,7 @@ views: $(ECO_RESULTS)/6_final.gds
 # Both parts always run, and the target fails if either does
 signoff: $(ECO_RESULTS)/6_final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory -k -f scripts/checks.mk check-four-state check-scan check-bist-netlist check-current-density \
 	  check-own-faults SCAN_NETLIST=$(SIGNOFF_OUT)/layout/final.v BIST_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
 	  SIGNOFF_RUN=$(SIGNOFF_OUT) || status=1; \
