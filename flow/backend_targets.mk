@@ -19,7 +19,7 @@ orfs_in = $(MAKE) --no-print-directory -C $(ORFS_DIR) DESIGN_CONFIG=$(BACKEND_CO
 BACKEND_ORFS = $(call orfs_in,$(BACKEND_WORK))
 ECO_ORFS = $(call orfs_in,$(ECO_WORK))
 
-.PHONY: stitch check-scan-stitch cts grt route finish gds eco views signoff
+.PHONY: stitch check-scan-stitch cts grt route finish gds eco views routed-picture signoff
 
 # Each stage reruns when its database or its own scripts change. A change of flow/backend.mk alone
 # reruns nothing: restart the stage it concerns with 'make backend-do-STEP' (ORFS step names, such
@@ -97,6 +97,11 @@ views: $(ECO_RESULTS)/6_final.gds
 
 # The whole sign-off run, then the project's own checks on its outputs
 # Both parts always run, and the target fails if either does
+# Picture of the final layout without the supply wires, for the run records
+routed-picture: $(ECO_RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_FILE=$(CURDIR)/runs/lathe_rcu_routed.png \
+	  openroad -no_init -exit flow/scripts/views_pictures.tcl
+
 signoff: $(ECO_RESULTS)/6_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
