@@ -62,13 +62,59 @@ foreach left [lrange $taps 0 end-1] right [lrange $taps 1 end] {
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 
 # Metal5 straps across the whole core. They form a grid of their own, because in the rails' grid
-# pdngen's channel repair stops with PDN-0179. The pitch of eight rows (30.24 um) and the offset
-# keep every strap midway between two rails: at a pitch of 30 um a strap drifted over the rails,
-# where the rails' TopVia1 pads shorted it to the other supply and merged with its own vias' cuts
-# (run 10). The pitch still puts a VDD strap over the 47 um of every SRAM's VDD! pin, which reaches
-# only that far from the macro's pin edge.
+# pdngen's channel repair stops with PDN-0179. The pitch of eight rows (30.24 um) keeps every strap
+# midway between two rails: at a pitch of 30 um a strap drifted over the rails, where the rails'
+# TopVia1 pads shorted it to the other supply and merged with its own vias' cuts (run 10). The
+# pitch still puts a VDD strap over the 47 um of every SRAM's VDD! pin, which reaches only that far
+# from the macro's pin edge.
+set strap_pitch 30.24
+set strap_width 2.0
+set strap_spacing 13.12
+
+# Shift the straps by whole rows to keep them clear of the SRAMs' pin edges. With a strap 0.36 um
+# from the pin edge of u_log0h and u_log1h, the router of run 11 kept 42 Metal4 and Metal5 shorts
+# to the supplies at those pins.
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set core_south [expr {[$core yMin] / double($dbu)}]
+set pin_edges {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set pin_rows {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin_box [$iterm getBBox]
+    lappend pin_rows [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+  }
+  set middle [expr {[tcl::mathop::+ {*}$pin_rows] / [llength $pin_rows]}]
+  set edge [expr {abs($middle - [$box yMin]) < abs($middle - [$box yMax]) ? [$box yMin] : [$box yMax]}]
+  lappend pin_edges [expr {$edge / double($dbu)}]
+}
+set strap_offset ""
+set best_clearance -1
+foreach rows {0 1 2 3} {
+  set offset [expr {5.67 + $rows * $row_height}]
+  set clearance 1e9
+  foreach edge $pin_edges {
+    set step [expr {$strap_width + $strap_spacing}]
+    set south [expr {$core_south + $offset - $strap_width / 2}]
+    set index [expr {floor(($edge - $south) / $step)}]
+    foreach strap_south [list [expr {$south + $index * $step}] [expr {$south + ($index + 1) * $step}]] {
+      set gap [expr {max($strap_south - $edge, $edge - $strap_south - $strap_width)}]
+      set clearance [expr {min($clearance, $gap)}]
+    }
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set strap_offset $offset
+  }
+}
+puts [format "Grid: Metal5 straps at offset %.2f um, %.2f um from the nearest of %d SRAM pin edges" \
+  $strap_offset $best_clearance [llength $pin_edges]]
+
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 2.0 -pitch 30.24 -spacing 13.12 -offset 5.67 -starts_with POWER
+add_pdn_stripe -grid straps -layer Metal5 -width $strap_width -pitch $strap_pitch -spacing $strap_spacing \
+  -offset $strap_offset -starts_with POWER
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # Join each SRAM's Metal4 supply pins to the Metal5 straps that cross it
