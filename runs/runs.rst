@@ -176,6 +176,27 @@ parasitics.
      - 0
      - 0 router markers, 0 antenna nets
 
+   * - 11
+     - as run 10, with each trunk split into two 20 um stripes, the Metal5
+       straps at 30.24 um, repairs on 1.2 times the wire capacitance with
+       margins, buffers at far clock sinks, and ``scan_en`` out of setup
+       repair on the global routes
+     - global route
+     - -0.093
+     - -5.573
+     - -0.602 slow, -0.563 fast
+     - 1
+     - n/a
+   * - 11
+     - as above; detailed routing, stopped in the antenna repair after 64
+       iterations
+     - detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - 36 router markers (shorts to the supplies at the SRAM pin edges)
+
 Run 10's detailed-route figures are sign-off's, on its own extraction of the
 routed database before the ECO (``routed_run10.rst``). Its global route took
 17 minutes and its detailed route 56, with 53,266 routed nets and 2,712,323
@@ -216,5 +237,7 @@ Records
   and the first whole sign-off run.
 - ``routed_run10.rst``: run 10, the narrowed via stacks, the converged
   route, sign-off's extraction against the flow's and the ECO round.
+- ``routed_run11.rst``: run 11, the split trunks, the repairs on sign-off-like
+  wires, and the Metal5 straps that closed the SRAM pin access.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.
