@@ -134,6 +134,13 @@ The project needs these tools on the machine:
 A flat block has no hierarchy to time across, so the specification's flat
 timing script across levels does not apply.
 
+Sign-off runs the kit's main DRC decks but not its extra rules
+(`extra_rules = false` in `signoff/lathe_rcu.toml`), as a release run does for
+a design of over 10,000 cells. On run 10 two of the extra decks had run for
+over two hours without finishing when the run was stopped. The other extra
+decks of that run found only the TopMetal1 slit markers that the split
+trunks have since removed.
+
 ## Make targets
 
 | Target | What it builds |
@@ -146,5 +153,6 @@ timing script across levels does not apply.
 | `stitch`, `cts`, `grt`, `route`, `gds` | back-end stages in `build/lathe_rcu/backend/`, from the placed database |
 | `views` | hand-off views of the final database: GDS, LEF, Liberty (slow, typical, fast, each in a run of its own), netlist, SPEF, SDC |
 | `eco` | sign-off's extraction of the routed database, then the scripted ECO round on it (`flow/scripts/eco.tcl`), finished and streamed |
-| `signoff` | the whole `signoff run` on the final database, then the project's own checks |
+| `routed-picture` | `runs/lathe_rcu_routed.png`, the final layout without supply wires |
+| `signoff` | the whole `signoff run` on the final database, then the project's own checks; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 | `check-four-state`, `check-bist-netlist`, `check-scan`, `check-current-density`, `check-own-faults` | the project's own checks |
