@@ -1,0 +1,98 @@
+Routed run 12
+=============
+
+Run 12 is run 11 with the Metal5 straps shifted by two rows (offset 13.23
+um), which ``flow/scripts/pdn.tcl`` now chooses as the row shift farthest
+from every SRAM pin edge (``routed_run11.rst``)::
+
+   Grid: Metal5 straps at offset 13.23 um, 4.67 um from the nearest of 11 SRAM pin edges
+
+Everything else is as in run 11: the split trunks, the repairs on 1.2 times
+the wire capacitance with margins, the buffers at far clock sinks, and
+``scan_en`` out of the setup repair on the global routes and in the ECO. The
+run started again from the floorplan in a build of its own.
+
+Clock tree and global route
+---------------------------
+
+The straps moved, so the routability-driven placement differs a little from
+run 11's. After the tree 82 clock sinks over 300 um from their driver got a
+buffer (64 in run 11). The repair after the tree still ran with ``scan_en``
+in its setup repair, as in run 11::
+
+   Clock tree before repair: slow setup WNS -2.621 ns TNS -1035.133 ns, hold WNS -0.741 ns
+   Clock tree after repair: slow setup WNS -0.478 ns TNS -166.366 ns, hold WNS 0.053 ns
+
+The global route repaired 140 slew and 93 capacitance misses with 199
+buffers, and the setup repair ended at +0.052 ns. On the second global
+routes, with no overflow::
+
+   Total          2845945        617295           21.69%             0 /  0 /  0
+   Global route: slow setup WNS -0.074 ns TNS -0.088 ns, hold WNS -0.131 ns
+   Global route: fast setup WNS 2.332 ns TNS 0.000 ns, hold WNS -0.244 ns
+
+Detailed routing
+----------------
+
+With the straps clear of the SRAM pin edges the router converged in 12
+iterations, against 27 in run 10 and none in run 11::
+
+   15614 1997 1481 151 111 63 52 42 42 1 1 0
+
+Antenna repair after routing found 46 nets, then 6, then 2, and the last
+check found none. The route step took 71 minutes. A second start of the same
+step was made by mistake three minutes in and stopped within seconds. It
+truncated the step's log and took its temporary log, so the flow stopped
+after writing ``5_2_route.odb``, and fill and the stage's last steps were
+run by hand (``make backend-do-5_3_fillcell backend-do-5_route
+backend-do-5_route.sdc``). The routed database itself is the first start's.
+
+The flow's own final report, on its nominal extraction, read a worst setup
+slack of +0.12 ns with no negative slack (run 10: -1.06 ns).
+
+Sign-off of the routed database
+-------------------------------
+
+A whole ``signoff run`` on the routed database before the ECO (a copy of
+``signoff/lathe_rcu.toml`` pointed at the back end's results) took 31
+minutes. DRC, with the kit's main decks, and LVS passed, as did grid, ir,
+routing, clocks, antenna and every source check. It failed on slack and the
+electrical limits, and on the record check, which has no row for that copy's
+name::
+
+   fail setup/func/slow_1p08V_125C: -0.04975 ns (at least 0), u_arbiter.grant[4]$_DFF_PN0_/Q
+        to u_arbiter.log_write_data[44]$_DFF_P_/D; 4 of 24183 endpoints miss, by 0.09067 ns in all
+   fail hold/func/slow_1p08V_125C: -0.21195 ns (at least 0), u_ingress.expected_write_data[7]$_DFF_P_/Q
+        to u_exp0.u_macro/A_DIN[7]; 8 of 23804 endpoints miss, by 0.6183 ns in all
+   fail slew/func/slow_1p08V_125C: 44 pins over; worst lane[15].u_lane/fail_vector[2]$_DFF_P_/D 3.224 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 24 pins over; worst u_mbist.fail[10]$_DFFE_PN0P_/Q 435.8 fF (at most 300)
+   PASS  lvs          12 of 12 items passed, 1700 s
+   PASS  drc          3 of 3 items passed, 1846 s
+
+.. list-table:: Sign-off of the routed database, before the ECO
+   :header-rows: 1
+
+   * - Figure
+     - Run 10
+     - Run 12
+   * - setup WNS at slow, ``func``
+     - -1.777 ns (58 endpoints)
+     - -0.050 ns (4 endpoints)
+   * - setup TNS
+     - -20.33 ns
+     - -0.091 ns
+   * - hold WNS, slow / fast
+     - -0.464 / -0.120 ns
+     - -0.212 / -0.072 ns
+   * - pins over the slew / capacitance limit at slow
+     - 107 / 64
+     - 44 / 24
+   * - clock pins over 150 ps at typical
+     - no verdict before the ECO (the check stopped); 20 after it
+     - 0
+   * - DRC markers (main decks)
+     - 1,119 (TopVia1, Metal5 spacing)
+     - 0
+   * - LVS
+     - one VDD-to-VSS short
+     - passed
