@@ -78,7 +78,8 @@ $(ECO_RESULTS)/6_final.gds: $(ROUTED_SIGNOFF)/parasitics.done flow/scripts/eco.t
 	  ECO_INPUT=$(BACKEND_RESULTS)/6_final.odb ECO_INPUT_SDC=$(BACKEND_RESULTS)/6_final.sdc \
 	  ECO_SPEF_DIR=$(ROUTED_SIGNOFF)/run/parasitics \
 	  ECO_DRC_REPORT=$(BACKEND_WORK)/reports/5_route_drc.rpt ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.15 \
-	  ECO_WEAK_DRIVER_CAP=0.06 ECO_WEAK_DRIVER_SLACK=0.5
+	  ECO_WEAK_DRIVER_CAP=0.06 ECO_WEAK_DRIVER_SLACK=0.5 \
+	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20
 	$(ECO_ORFS) do-6_report do-gds
 
 # Hand-off views of the final database: GDS, LEF, Liberty at each corner in a session of its own,

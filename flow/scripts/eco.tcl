@@ -171,7 +171,10 @@ set repaired 0
 if {$hold_worst < 0 || $setup_worst < 0 || $sram_clock_swap} {
   remove_fillers
   global_route -start_incremental
-  repair_design -verbose
+  # Repair with a margin under Liberty's slew and capacitance limits, since the nets that the repair
+  # touches are routed again and come back longer than their estimate. Run 12's routed database had
+  # 44 pins over the slew limit and 24 over the capacitance limit at the slow corner.
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
   # Give the buffers that repair_design adds the drive of sg13g2_buf_4. It splits fanout with
   # sg13g2_buf_1, whose new wires it cannot see yet: two such buffers of run 10 lost 1.2 and 1.5 ns
@@ -304,3 +307,7 @@ file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sd
 unset -nocomplain ::env(ECO_SPEF_DIR)
 load_parasitics
 report_slack after
+foreach corner {slow fast} {
+  puts "ECO after: $corner, pins over Liberty's limits:"
+  report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators -max_count 20
+}
