@@ -197,6 +197,26 @@ parasitics.
      - 1
      - 36 router markers (shorts to the supplies at the SRAM pin edges)
 
+   * - 12
+     - as run 11, with the Metal5 straps at 13.23 um, clear of every SRAM pin
+       edge; rebuilt from synthesis on a new machine after the first build
+       was lost in its ECO, with the same figures at every stage compared
+     - global route
+     - -0.074
+     - -0.088
+     - -0.131 slow, -0.244 fast
+     - 0
+     - n/a
+   * - 12
+     - as above; detailed routing converged in 12 iterations with antenna
+       repair, fill, GDS
+     - detailed route
+     - -0.050
+     - -0.091
+     - -0.212 slow, -0.072 fast
+     - 0
+     - 0 router markers, 0 antenna nets; sign-off DRC clean
+
 Run 10's detailed-route figures are sign-off's, on its own extraction of the
 routed database before the ECO (``routed_run10.rst``). Its global route took
 17 minutes and its detailed route 56, with 53,266 routed nets and 2,712,323
