@@ -5,7 +5,7 @@ BACKEND_CONFIG ?= $(CURDIR)/flow/config.mk
 BACKEND_PLACED ?= $(CURDIR)/build/lathe_rcu/results/3_place.odb
 BACKEND_WORK ?= $(CURDIR)/build/lathe_rcu/backend
 BACKEND_RESULTS = $(BACKEND_WORK)/results
-ECO_WORK = $(BACKEND_WORK)/eco
+ECO_WORK = $(BACKEND_WORK)/eco_electrical
 ECO_RESULTS = $(ECO_WORK)/results
 VIEWS_DIR = $(BACKEND_WORK)/views
 SIGNOFF_CONFIG ?= signoff/lathe_rcu.toml
@@ -61,25 +61,56 @@ $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb
 $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/5_route.odb
 	$(BACKEND_ORFS) do-finish do-gds
 
-# Sign-off's own extraction of the routed database, for the ECO. The stock final report extracts
-# nominal wires, and sign-off then read 0.7 ns more setup miss (run 10).
-ROUTED_SIGNOFF = $(BACKEND_WORK)/signoff_routed
-$(ROUTED_SIGNOFF)/parasitics.done: $(BACKEND_RESULTS)/6_final.gds $(SIGNOFF_CONFIG)
-	mkdir -p $(ROUTED_SIGNOFF)
-	sed -e 's#build/lathe_rcu/backend/eco/results/#build/lathe_rcu/backend/results/#' $(SIGNOFF_CONFIG) \
-	  > $(ROUTED_SIGNOFF)/lathe_rcu_routed.toml
-	signoff run $(ROUTED_SIGNOFF)/lathe_rcu_routed.toml --only parasitics -j $(BACKEND_THREADS) --out $(ROUTED_SIGNOFF)/run
-	touch $@
+# Sign-off's own extraction of a database, for an ECO round on it: a copy of the sign-off
+# configuration pointed at that database, run for its parasitics alone. The stock final report
+# extracts nominal wires, and sign-off then read 0.7 ns more setup miss (run 10).
+# $(1): the folder of the copy, $(2): the results folder it points at, $(3): the database it needs
+FINAL_RESULTS = build/lathe_rcu/backend/eco_electrical/results
+define signoff_parasitics
+$(1)/parasitics.done: $(3) $(SIGNOFF_CONFIG)
+	mkdir -p $(1)
+	sed -e 's#$(FINAL_RESULTS)/#$(2)/#' $(SIGNOFF_CONFIG) > $(1)/lathe_rcu_$(notdir $(1)).toml
+	signoff run $(1)/lathe_rcu_$(notdir $(1)).toml --only parasitics -j $(BACKEND_THREADS) --out $(1)/run
+	touch $$@
+endef
 
-# The ECO round writes the fill stage of a variant of its own, which is then finished and streamed
-$(ECO_RESULTS)/6_final.gds: $(ROUTED_SIGNOFF)/parasitics.done flow/scripts/eco.tcl
+# An ECO round writes the fill stage of a variant of its own, which is then finished and streamed.
+# $(1): the round's folder, $(2): the results folder it starts from, $(3): the folder of sign-off's
+# parasitics of that database, $(4): the router's marker report of that database
+ECO_OPTIONS = ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.15 ECO_WEAK_DRIVER_CAP=0.06 ECO_WEAK_DRIVER_SLACK=0.5 \
+	ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20
+define eco_round
+$(1)/results/6_final.gds: $(3)/parasitics.done flow/scripts/eco.tcl
+	mkdir -p $(1)/results
+	$(call orfs_in,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT=$(2)/6_final.odb ECO_INPUT_SDC=$(2)/6_final.sdc ECO_SPEF_DIR=$(3)/run/parasitics \
+	  ECO_DRC_REPORT=$(4) $(ECO_OPTIONS)
+	$(call orfs_in,$(1)) do-6_report do-gds
+endef
+
+# Two rounds of eco.tcl, then the electrical stage. The first round's reroute of 2,707 nets left
+# hold misses at the slow corner (run 12), so a second round repairs again on sign-off's extraction
+# of the first round's result.
+ROUTED_SIGNOFF = $(BACKEND_WORK)/signoff_routed
+ECO1_WORK = $(BACKEND_WORK)/eco
+ECO1_SIGNOFF = $(BACKEND_WORK)/signoff_eco
+$(eval $(call signoff_parasitics,$(ROUTED_SIGNOFF),build/lathe_rcu/backend/results,$(BACKEND_RESULTS)/6_final.gds))
+$(eval $(call eco_round,$(ECO1_WORK),$(BACKEND_RESULTS),$(ROUTED_SIGNOFF),$(BACKEND_WORK)/reports/5_route_drc.rpt))
+$(eval $(call signoff_parasitics,$(ECO1_SIGNOFF),build/lathe_rcu/backend/eco/results,$(ECO1_WORK)/results/6_final.gds))
+ECO2_WORK = $(BACKEND_WORK)/eco_2
+ECO2_SIGNOFF = $(BACKEND_WORK)/signoff_eco_2
+$(eval $(call eco_round,$(ECO2_WORK),$(ECO1_WORK)/results,$(ECO1_SIGNOFF),$(ECO1_WORK)/reports/6_0_eco_drc.rpt))
+$(eval $(call signoff_parasitics,$(ECO2_SIGNOFF),build/lathe_rcu/backend/eco_2/results,$(ECO2_WORK)/results/6_final.gds))
+
+# Last, the electrical stage on sign-off's extraction of the second round's result: repair_design
+# sees no wire parasitics on a routed database, and two SRAM address inputs and five register
+# outputs were still over their limits after the second round (run 12)
+$(ECO_RESULTS)/6_final.gds: $(ECO2_SIGNOFF)/parasitics.done flow/scripts/eco_electrical.tcl
 	mkdir -p $(ECO_RESULTS)
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_INPUT=$(BACKEND_RESULTS)/6_final.odb ECO_INPUT_SDC=$(BACKEND_RESULTS)/6_final.sdc \
-	  ECO_SPEF_DIR=$(ROUTED_SIGNOFF)/run/parasitics \
-	  ECO_DRC_REPORT=$(BACKEND_WORK)/reports/5_route_drc.rpt ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.15 \
-	  ECO_WEAK_DRIVER_CAP=0.06 ECO_WEAK_DRIVER_SLACK=0.5 \
-	  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_electrical.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT=$(ECO2_WORK)/results/6_final.odb ECO_INPUT_SDC=$(ECO2_WORK)/results/6_final.sdc \
+	  ECO_SPEF_DIR=$(ECO2_SIGNOFF)/run/parasitics ECO_ELECTRICAL_MARGIN=10 ECO_ELECTRICAL_SCREEN=0.15 \
+	  ECO_ELECTRICAL_FAR=100
 	$(ECO_ORFS) do-6_report do-gds
 
 # Hand-off views of the final database: GDS, LEF, Liberty at each corner in a session of its own,

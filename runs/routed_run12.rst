@@ -96,3 +96,96 @@ name::
    * - LVS
      - one VDD-to-VSS short
      - passed
+
+The first build of run 12 was lost with its machine while its ECO was
+routing. The run was repeated from synthesis on a new machine, at the same
+commit of the flow and eight threads, and every figure compared on the way
+matched the first build: the 82 sink buffers and the repair figures after the
+tree, the global-route figures above, the twelve router iterations with the
+same marker counts, antenna repair from 46 nets to none, and the flow's final
+report. The second build's route step took 72 minutes and ran once; its
+figures and the sign-off figures above stand for both builds.
+
+First ECO round
+---------------
+
+``flow/scripts/eco.tcl`` now repairs slew and capacitance with 20% margins
+under Liberty's limits (``ECO_SLEW_MARGIN``, ``ECO_CAP_MARGIN``), since the
+nets it touches are routed again and came back longer than their estimate in
+run 10. On sign-off's parasitics of the routed database::
+
+   ECO before: slow setup WNS -0.050 ns TNS -0.091 ns, hold WNS -0.212 ns
+   ECO before: fast setup WNS 2.510 ns TNS 0.000 ns, hold WNS -0.072 ns
+   ECO: 0 supply straps cut at 0 via pads of the other supply
+   ECO: 11 SRAM clock buffers swapped to sg13g2_buf_8
+   [INFO RSZ-0034] Found 60 slew violations.
+   [INFO RSZ-0036] Found 86 capacitance violations.
+   [INFO RSZ-0038] Inserted 75 buffers in 130 nets.
+   ECO: 26 long nets behind single-drive cells buffered and 14 sg13g2_buf_1 upsized, to sg13g2_buf_4
+   [INFO RSZ-0032] Inserted 201 hold buffers.
+   ECO: rerouting 2707 nets
+
+The router cleared its markers in seven iterations (7,047 to none), and
+antenna repair went from 39 nets to 3 and 1 in its three rounds. The round
+took 75 minutes, and its final report and GDS another 8. On the round's own
+nominal extraction the slow corner read +0.349 ns of setup slack and -0.092
+ns of hold slack.
+
+A whole ``signoff run`` on the first round's database (a copy of the
+configuration pointed at it) met setup in every mode and corner, and failed
+on hold at three SRAM data inputs and on seven pins over the electrical
+limits, all at the slow corner but the hold misses::
+
+   fail hold/func/slow_1p08V_125C: -0.034927 ns (at least 0), u_ingress.inject_write_data[11]$_DFF_P_/Q
+        to u_inj0.u_macro/A_DIN[11]; 1 of 23804 endpoints miss, by 0.03493 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.042026 ns (at least 0), u_ingress.inject_write_data[11]$_DFF_P_/Q
+        to u_inj0.u_macro/A_DIN[11]; 3 of 23804 endpoints miss, by 0.06436 ns in all
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_exp0.u_macro/A_ADDR[4] 0.6816 ns (at most 0.5952),
+        u_exp0.u_macro/A_ADDR[3] 0.6269 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_arbiter.write_pointer[10]$_DFFE_PN0P_/Q
+        330 fF (at most 300), u_ingress.stim_write_data[17]$_DFF_P_/Q 312.3 fF (at most 300)
+
+The repair had judged these nets on estimates of the wires it was about to
+route again, and the reroute of 2,707 nets moved them past the limits by
+small amounts. The make target ``eco`` therefore runs a second round on
+sign-off's extraction of the first round's database, with the same script
+and settings; the nets that round touches are few.
+
+Second ECO round
+----------------
+
+::
+
+   ECO before: slow setup WNS 0.218 ns TNS 0.000 ns, hold WNS -0.035 ns
+   ECO before: fast setup WNS 2.524 ns TNS 0.000 ns, hold WNS -0.042 ns
+   [INFO RSZ-0038] Inserted 16 buffers in 58 nets.
+   [INFO RSZ-0032] Inserted 11 hold buffers.
+   ECO: rerouting 208 nets
+
+The router cleared its markers in six iterations (864 to none), and one
+antenna round mended 7 nets. The round took 41 minutes and its final report
+and GDS 8. The whole ``signoff run`` on the second round's database met
+setup and hold in every mode and at every corner, and passed every check but
+``electrical``, which found two SRAM address inputs over their slew limit
+and four outputs over 300 fF, all at the slow corner::
+
+   fail slew/func/slow_1p08V_125C: 2 pins over; worst u_exp0.u_macro/A_ADDR[4] 0.6816 ns (at most 0.5952),
+        u_exp0.u_macro/A_ADDR[3] 0.6244 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_ingress.stim_write_data[17]$_DFF_P_/Q
+        312.3 fF (at most 300), hold17040/X 311.8 fF (at most 300)
+
+The round's log shows why its ``repair_design`` left them::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+On a routed database ``repair_design`` reads no wire parasitics, and sign-off
+SPEF read into the timer does not change that: it judges nets on wire load
+models, by their fanout. These nets have two to five loads but 0.27 to 0.31
+pF of wire. ``A_ADDR[4]`` of ``u_exp0`` is driven by an ``sg13g2_buf_4``
+47 um away that also drives a buffer 574 um away, and
+``stim_write_data[17]`` drives a scan input 3 um away and a buffer 994 um
+away. Telling the resizer that the parasitics come from detailed routing
+(``est::set_parasitics_src detailed_routing``) made ``repair_design`` crash
+in the global router's pin lookup (signal 11 in
+``grt::GlobalRouter::getPinGridPositions``) on this database, in a session
+of its own.
