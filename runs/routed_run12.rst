@@ -189,3 +189,36 @@ away. Telling the resizer that the parasitics come from detailed routing
 in the global router's pin lookup (signal 11 in
 ``grt::GlobalRouter::getPinGridPositions``) on this database, in a session
 of its own.
+
+Electrical stage
+----------------
+
+``flow/scripts/eco_electrical.tcl`` reads sign-off's parasitics of the second
+round's database and judges each net of over 0.15 pF from the timer's own
+check report, at slow and fast. Where a driver's load or a load's slew comes
+within 10% of its limit, the loads over 100 um from the driver move behind a
+new ``sg13g2_buf_4``: at the driver, among the far loads where one is an SRAM
+pin, or half way where no load is near::
+
+   ECO electrical: net13258 slow slew 0.6816 against 0.5952
+   ECO electrical: net17039 slow capacitance 0.3118 against 0.3
+   ECO electrical: 965 nets over 0.15 pF read, 18 within 10.0% of a limit
+   ECO electrical: net13258, 1 far loads behind eco_split_10, 1 near loads left
+   ECO electrical: 18 nets split
+   ECO electrical: rerouting 153 nets
+
+The router cleared its markers in four iterations (1,128 to none) and one
+antenna round mended 6 nets. The stage took 40 minutes and its final report
+and GDS 8. Sign-off's parasitics, electrical and slack checks on its database
+(``--only parasitics,electrical,slack``) found every pin within Liberty's
+limits in every mode and corner, setup met everywhere, and one hold miss at
+the fast corner::
+
+   fail hold/func/fast_1p32V_m40C: -0.011575 ns (at least 0), u_ingress.inject_write_data[10]$_DFF_P_/Q
+        to u_sequencer.stage_select[0]$_DFF_PN0_/SCD; 1 of 23804 endpoints miss, by 0.01158 ns in all
+
+``inject_write_data[10]`` was one of the 18 split nets: its two far loads went
+behind the new buffer, and its scan neighbour's input, the near load, was
+left on a short net of its own that no longer carries the long wire's
+delay. The stage splits without a hold check of the near loads, and this is
+its known weakness.
