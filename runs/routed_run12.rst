@@ -222,3 +222,35 @@ behind the new buffer, and its scan neighbour's input, the near load, was
 left on a short net of its own that no longer carries the long wire's
 delay. The stage splits without a hold check of the near loads, and this is
 its known weakness.
+
+Sign-off of the final database
+------------------------------
+
+The whole ``signoff run`` on the electrical stage's database (``make signoff
+SIGNOFF_ARGS=--record``) took 39 minutes, DRC 2,323 s and LVS 2,155 s of it,
+and ended::
+
+   PASS  electrical   28 of 28 items passed, 463 s
+   PASS  clocks       24 of 24 items passed, 777 s
+   PASS  routing      6 of 6 items passed, 1138 s
+   PASS  ir           2 of 2 items passed, 1276 s
+   PASS  lvs          12 of 12 items passed, 2155 s
+   PASS  drc          3 of 3 items passed, 2323 s
+   SIGNOFF OPEN lathe_rcu (not signed off): 28 passed; open: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+The open item is the hold miss above (-0.011575 ns at fast in each mode, one
+endpoint), which ``signoff/pending`` lists. Setup slack at slow is +0.280 ns
+in ``func`` and ``bist``, hold at slow +0.036 ns and at typical +0.018 ns.
+Static IR drop is 1.03% on VDD (12.3 mV) and 1.09% on VSS (13.1 mV) at 73.3
+mW, clock-pin slew at typical at most 104.2 ps, and the design has 55,257
+placed cells of 1,256,456 um2 and 4,493,459 um of signal wire. The record
+check had nothing to judge, since ``--record`` wrote the run's figures to
+``runs/signoff.csv``. The project's own checks on the final netlist and the
+IR run passed: the four-state simulation, the scan shift through all 16
+chains (11,263 of 11,263 flops), the memory BIST of the final netlist (all 11
+macros), the current density (worst 53.8% of the limit, on a Metal1 rail),
+and the own-fault run, which caught all 4 of its faults.
+
+The hand-off views (``make views``) were written from the same database,
+with a Liberty view for each corner from an OpenROAD run of its own, and
+``make routed-picture`` drew ``lathe_rcu_routed.png``.

@@ -5,8 +5,10 @@ Every run is at the specification's clock (8.333 ns) with scan flops, clock
 gates, 5% derates and 0.25 ns of setup uncertainty. Timing is the functional
 mode at the slow corner, read after detailed placement with placement
 parasitics and ideal clocks, so the hold figure is that of ideal clocks too.
-Overflow is the global placer's share of overflowed routing tiles. No run has
-been routed, so there is no DRC count yet.
+Overflow is the global placer's share of overflowed routing tiles. That holds
+for runs 1 to 4; from run 5 on, the stage column says where each row's
+figures were read, overflow is the global router's overflowed tiles, and the
+DRC column gives router markers and sign-off's DRC.
 
 .. list-table::
    :header-rows: 1
@@ -216,13 +218,50 @@ parasitics.
      - -0.212 slow, -0.072 fast
      - 0
      - 0 router markers, 0 antenna nets; sign-off DRC clean
+   * - 12
+     - as above; first ECO round on sign-off's parasitics, with repair
+       margins of 20% under Liberty's slew and capacitance limits
+     - ECO round 1, sign-off
+     - +0.275
+     - 0.00
+     - -0.035 slow, -0.042 fast
+     - 0
+     - 0 router markers; DRC and LVS clean
+   * - 12
+     - as above; second ECO round on sign-off's parasitics of the first
+     - ECO round 2, sign-off
+     - +0.275
+     - 0.00
+     - met (+0.039 worst)
+     - 0
+     - 0 router markers; DRC and LVS clean
+   * - 12
+     - as above; electrical stage, 18 long nets split on sign-off's
+       parasitics
+     - electrical stage, sign-off
+     - +0.280
+     - 0.00
+     - -0.012 fast, one endpoint; met at slow
+     - 0
+     - 0 router markers; DRC and LVS clean; SIGNOFF OPEN (hold pending)
+
+Run 12's figures from the detailed route on are sign-off's, on its own
+extraction, and its ECO figures are those of the whole ``signoff run`` on
+each stage's database (the electrical stage's slack from its ``--only
+parasitics,electrical,slack`` run and the whole run after it). Its first
+build was lost with its machine during the first ECO round; the rebuild
+matched it at every stage compared (``routed_run12.rst``). Its route step took
+72 minutes, the ECO rounds 75 and 41 and the electrical stage 40, each with 8
+more for the final report and GDS. ``lathe_rcu_routed.png`` is its layout
+after the electrical stage, ``lathe_rcu_congestion_run12.png`` its
+global-route congestion, and ``lathe_rcu_ir_vdd.png`` and
+``lathe_rcu_ir_vss.png`` its static drop on Metal1.
 
 Run 10's detailed-route figures are sign-off's, on its own extraction of the
 routed database before the ECO (``routed_run10.rst``). Its global route took
 17 minutes and its detailed route 56, with 53,266 routed nets and 2,712,323
-um2 of design area, and 2,718,127 um2 after the ECO. ``lathe_rcu_routed.png`` is
-its routed layout after the ECO, and ``lathe_rcu_ir_vdd.png`` and
-``lathe_rcu_ir_vss.png`` its static drop on Metal1.
+um2 of design area, and 2,718,127 um2 after the ECO. Its layout and IR
+pictures were replaced by those of run 12.
 
 Run 8's figures are those of its global-route database after antenna repair,
 which run 9 routed. Run 9's timing is sign-off's, on extracted parasitics in
@@ -259,5 +298,7 @@ Records
   route, sign-off's extraction against the flow's and the ECO round.
 - ``routed_run11.rst``: run 11, the split trunks, the repairs on sign-off-like
   wires, and the Metal5 straps that closed the SRAM pin access.
+- ``routed_run12.rst``: run 12, the straps clear of the SRAM pin edges, the
+  converged route, two ECO rounds and the electrical stage.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.
