@@ -5,7 +5,7 @@ BACKEND_CONFIG ?= $(CURDIR)/flow/config.mk
 BACKEND_PLACED ?= $(CURDIR)/build/lathe_rcu/results/3_place.odb
 BACKEND_WORK ?= $(CURDIR)/build/lathe_rcu/backend
 BACKEND_RESULTS = $(BACKEND_WORK)/results
-ECO_WORK = $(BACKEND_WORK)/eco_electrical
+ECO_WORK = $(BACKEND_WORK)/eco_3
 ECO_RESULTS = $(ECO_WORK)/results
 VIEWS_DIR = $(BACKEND_WORK)/views
 SIGNOFF_CONFIG ?= signoff/lathe_rcu.toml
@@ -65,7 +65,7 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/5_route.odb
 # configuration pointed at that database, run for its parasitics alone. The stock final report
 # extracts nominal wires, and sign-off then read 0.7 ns more setup miss (run 10).
 # $(1): the folder of the copy, $(2): the results folder it points at, $(3): the database it needs
-FINAL_RESULTS = build/lathe_rcu/backend/eco_electrical/results
+FINAL_RESULTS = build/lathe_rcu/backend/eco_3/results
 define signoff_parasitics
 $(1)/parasitics.done: $(3) $(SIGNOFF_CONFIG)
 	mkdir -p $(1)
@@ -88,7 +88,7 @@ $(1)/results/6_final.gds: $(3)/parasitics.done flow/scripts/eco.tcl
 	$(call orfs_in,$(1)) do-6_report do-gds
 endef
 
-# Two rounds of eco.tcl, then the electrical stage. The first round's reroute of 2,707 nets left
+# Two rounds of eco.tcl, then the electrical stage and a last round of eco.tcl. The first round's reroute of 2,707 nets left
 # hold misses at the slow corner (run 12), so a second round repairs again on sign-off's extraction
 # of the first round's result.
 ROUTED_SIGNOFF = $(BACKEND_WORK)/signoff_routed
@@ -102,16 +102,23 @@ ECO2_SIGNOFF = $(BACKEND_WORK)/signoff_eco_2
 $(eval $(call eco_round,$(ECO2_WORK),$(ECO1_WORK)/results,$(ECO1_SIGNOFF),$(ECO1_WORK)/reports/6_0_eco_drc.rpt))
 $(eval $(call signoff_parasitics,$(ECO2_SIGNOFF),build/lathe_rcu/backend/eco_2/results,$(ECO2_WORK)/results/6_final.gds))
 
-# Last, the electrical stage on sign-off's extraction of the second round's result: repair_design
+# Then the electrical stage on sign-off's extraction of the second round's result: repair_design
 # sees no wire parasitics on a routed database, and two SRAM address inputs and five register
 # outputs were still over their limits after the second round (run 12)
-$(ECO_RESULTS)/6_final.gds: $(ECO2_SIGNOFF)/parasitics.done flow/scripts/eco_electrical.tcl
-	mkdir -p $(ECO_RESULTS)
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_electrical.tcl RUN_LOG_NAME_STEM=6_0_eco \
+ELECTRICAL_WORK = $(BACKEND_WORK)/eco_electrical
+ELECTRICAL_SIGNOFF = $(BACKEND_WORK)/signoff_eco_electrical
+$(ELECTRICAL_WORK)/results/6_final.gds: $(ECO2_SIGNOFF)/parasitics.done flow/scripts/eco_electrical.tcl
+	mkdir -p $(ELECTRICAL_WORK)/results
+	$(call orfs_in,$(ELECTRICAL_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_electrical.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_INPUT=$(ECO2_WORK)/results/6_final.odb ECO_INPUT_SDC=$(ECO2_WORK)/results/6_final.sdc \
 	  ECO_SPEF_DIR=$(ECO2_SIGNOFF)/run/parasitics ECO_ELECTRICAL_MARGIN=10 ECO_ELECTRICAL_SCREEN=0.15 \
 	  ECO_ELECTRICAL_FAR=100
-	$(ECO_ORFS) do-6_report do-gds
+	$(call orfs_in,$(ELECTRICAL_WORK)) do-6_report do-gds
+
+# Last, a third round of eco.tcl on sign-off's extraction of the electrical stage's result: the
+# stage's splits left one scan input 11.6 ps short of hold at the fast corner (run 12)
+$(eval $(call signoff_parasitics,$(ELECTRICAL_SIGNOFF),build/lathe_rcu/backend/eco_electrical/results,$(ELECTRICAL_WORK)/results/6_final.gds))
+$(eval $(call eco_round,$(ECO_WORK),$(ELECTRICAL_WORK)/results,$(ELECTRICAL_SIGNOFF),$(ELECTRICAL_WORK)/reports/6_0_eco_drc.rpt))
 
 # Hand-off views of the final database: GDS, LEF, Liberty at each corner in a session of its own,
 # netlist, SPEF and the functional SDC

@@ -223,11 +223,12 @@ left on a short net of its own that no longer carries the long wire's
 delay. The stage splits without a hold check of the near loads, and this is
 its known weakness.
 
-Sign-off of the final database
-------------------------------
+Sign-off of the electrical stage's database
+-------------------------------------------
 
 The whole ``signoff run`` on the electrical stage's database (``make signoff
-SIGNOFF_ARGS=--record``) took 39 minutes, DRC 2,323 s and LVS 2,155 s of it,
+SIGNOFF_ARGS=--record``, with the configuration then pointed at it) took 39
+minutes, DRC 2,323 s and LVS 2,155 s of it,
 and ended::
 
    PASS  electrical   28 of 28 items passed, 463 s
@@ -251,6 +252,61 @@ chains (11,263 of 11,263 flops), the memory BIST of the final netlist (all 11
 macros), the current density (worst 53.8% of the limit, on a Metal1 rail),
 and the own-fault run, which caught all 4 of its faults.
 
-The hand-off views (``make views``) were written from the same database,
-with a Liberty view for each corner from an OpenROAD run of its own, and
-``make routed-picture`` drew ``lathe_rcu_routed.png``.
+That database had its hand-off views and layout picture made too; both were
+made again from the third round's database below.
+
+Third ECO round
+---------------
+
+A third round of ``flow/scripts/eco.tcl``, with the same settings, on
+sign-off's extraction of the electrical stage's database::
+
+   ECO before: slow setup WNS 0.222 ns TNS 0.000 ns, hold WNS 0.036 ns
+   ECO before: fast setup WNS 2.525 ns TNS 0.000 ns, hold WNS -0.012 ns
+   [INFO RSZ-0038] Inserted 3 buffers in 36 nets.
+   ECO: 2 long nets behind single-drive cells buffered and 0 sg13g2_buf_1 upsized, to sg13g2_buf_4
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+   ECO: rerouting 72 nets
+   ECO after: slow setup WNS 0.348 ns TNS 0.000 ns, hold WNS 0.079 ns
+   ECO after: fast setup WNS 2.507 ns TNS 0.000 ns, hold WNS 0.048 ns
+
+The router cleared its markers in four iterations (447 to none) and one
+antenna round mended 3 nets. The round took 37 minutes and its final report
+and GDS 8. The figures after it are the round's own nominal extraction; the
+sign-off figures follow.
+
+Sign-off of the final database
+------------------------------
+
+A run of sign-off's parasitics, electrical and slack checks on the third
+round's database found every pin within its limits and setup and hold met in
+every mode and corner (hold +0.035 ns at fast, +0.081 ns at typical and
++0.085 ns at slow). The whole ``signoff run`` on it (``make signoff
+SIGNOFF_ARGS=--record``, with ``signoff/pending`` empty) took 36 minutes, DRC
+2,148 s and LVS 1,977 s of it, and ended::
+
+   PASS  electrical   28 of 28 items passed, 488 s
+   PASS  slack        60 of 60 items passed, 504 s
+   PASS  clocks       24 of 24 items passed, 789 s
+   PASS  routing      6 of 6 items passed, 1086 s
+   PASS  ir           2 of 2 items passed, 1110 s
+   PASS  lvs          12 of 12 items passed, 1977 s
+   PASS  drc          3 of 3 items passed, 2148 s
+   SIGNOFF PASS lathe_rcu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup slack at slow is +0.280 ns in ``func`` and ``bist``. Static IR drop is
+1.03% on VDD (12.3 mV) and 1.09% on VSS (13.1 mV) at 73.3 mW, clock-pin slew
+at typical at most 104.2 ps, and the design has 55,274 placed cells of
+1,256,626 um2 and 4,494,991 um of signal wire. DRC ran the kit's main decks
+only (``extra_rules = false``, with its reason in ``signoff/lathe_rcu.toml``).
+The record check had nothing to judge, since ``--record`` wrote the run's
+figures to ``runs/signoff.csv``. The project's own checks on the final netlist and the
+IR run then passed: the four-state simulation, the scan shift through all 16
+chains (11,263 of 11,263 flops), the memory BIST of the final netlist (all 11
+macros), the current density (worst 53.8% of the limit, on a Metal1 rail;
+vias at most 15.1%), and the own-fault run, which caught all 4 of its
+faults.
+
+The hand-off views (``make views``) and ``lathe_rcu_routed.png`` (``make
+routed-picture``) were made from this database, and the IR pictures from
+this run's node voltages.

@@ -244,18 +244,29 @@ parasitics.
      - -0.012 fast, one endpoint; met at slow
      - 0
      - 0 router markers; DRC and LVS clean; SIGNOFF OPEN (hold pending)
+   * - 12
+     - as above; third ECO round on sign-off's parasitics of the electrical
+       stage
+     - ECO round 3, sign-off
+     - +0.280
+     - 0.00
+     - met (+0.035 worst, at fast)
+     - 0
+     - 0 router markers; DRC and LVS clean; SIGNOFF PASS
 
 Run 12's figures from the detailed route on are sign-off's, on its own
 extraction, and its ECO figures are those of the whole ``signoff run`` on
-each stage's database (the electrical stage's slack from its ``--only
-parasitics,electrical,slack`` run and the whole run after it). Its first
+each stage's database. Its first
 build was lost with its machine during the first ECO round; the rebuild
 matched it at every stage compared (``routed_run12.rst``). Its route step took
-72 minutes, the ECO rounds 75 and 41 and the electrical stage 40, each with 8
-more for the final report and GDS. ``lathe_rcu_routed.png`` is its layout
-after the electrical stage, ``lathe_rcu_congestion_run12.png`` its
+72 minutes, the ECO rounds 75 and 41, the electrical stage 40 and the third
+round 37, each with 8 more for the final report and GDS.
+``lathe_rcu_routed.png`` is its layout after the third round, ``lathe_rcu_congestion_run12.png`` its
 global-route congestion, and ``lathe_rcu_ir_vdd.png`` and
-``lathe_rcu_ir_vss.png`` its static drop on Metal1.
+``lathe_rcu_ir_vss.png`` its static drop on Metal1. ``signoff.csv`` is
+generated: ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``)
+wrote it from the whole run on run 12's final database, and sign-off's
+record check holds later runs to it.
 
 Run 10's detailed-route figures are sign-off's, on its own extraction of the
 routed database before the ECO (``routed_run10.rst``). Its global route took
@@ -299,6 +310,6 @@ Records
 - ``routed_run11.rst``: run 11, the split trunks, the repairs on sign-off-like
   wires, and the Metal5 straps that closed the SRAM pin access.
 - ``routed_run12.rst``: run 12, the straps clear of the SRAM pin edges, the
-  converged route, two ECO rounds and the electrical stage.
+  converged route, the ECO rounds and the electrical stage.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.

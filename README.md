@@ -16,33 +16,31 @@ by 1769.04 um, supply wires hidden): the three SRAM strips in the north half,
 `u_seed` at the west end of the logic band, the lanes under the response pins
 and all 529 signal pins on the south edge.
 
-**The block is not signed off.** Run 12 took the frozen RTL from synthesis to
-a routed, streamed GDS with no router marker and no antenna violation, then
-through two ECO rounds and an electrical stage, each on sign-off's extraction
-of the database before it (`make eco`). The whole `signoff run` on the final
-database (`make signoff`) ended SIGNOFF OPEN. Every check passed but one hold
-item: DRC with the kit's main decks, LVS, the grid, IR, clocks, routing,
-antenna, electrical and setup in every mode and corner. Hold misses by 11.6
-ps at the fast corner at one scan input, `u_sequencer.stage_select[0]`,
-whose driver the electrical stage split off from its long wire; it stands
-in `signoff/pending`. The project's own checks on the final netlist and the
-IR run passed. The runs and their figures are recorded in
-`runs/routed_run12.rst`.
+**The block is signed off: SIGNOFF PASS.** Run 12 took the frozen RTL from
+synthesis to a routed, streamed GDS with no router marker and no antenna
+violation, then through two ECO rounds, an electrical stage and a third ECO
+round, each on sign-off's extraction of the database before it (`make eco`).
+The whole `signoff run` on the final database (`make signoff`) passed every
+check: DRC with the kit's main decks (its extra rules are left out, see
+Tools), LVS, the grid, IR, clocks, routing, antenna, the electrical limits,
+and setup and hold in every mode and at every corner. `signoff/pending` is
+empty. The project's own checks on the final netlist and the IR run passed.
+The runs and their figures are recorded in `runs/routed_run12.rst`.
 
 ## Targets
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.280 ns worst setup slack in `func` and `bist` at slow, +8.059 ns in `shift`; sign-off, extracted parasitics | run 12, electrical stage |
-| Hold at slow and fast, 50 ps uncertainty | worst -0.012 ns over all modes at slow, typical and fast (slow +0.036, fast -0.012 ns in `func`) | run 12, electrical stage |
-| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks; port slack inside the setup figure above; registers on port paths within 430 ps of the mean clock arrival | run 12, electrical stage |
+| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.280 ns worst setup slack in `func` and `bist` at slow, +8.059 ns in `shift`; sign-off, extracted parasitics | run 12, third ECO round |
+| Hold at slow and fast, 50 ps uncertainty | worst +0.035 ns over all modes at slow, typical and fast (slow +0.085, fast +0.035 ns in `func`) | run 12, third ECO round |
+| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks; port slack inside the setup figure above; registers on port paths within 431 ps of the mean clock arrival | run 12, third ECO round |
 | Starting utilization 50% | 50.02% at the floorplan (frozen outline, see RTL freeze) | run 12 |
-| Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 1.03% on VDD (12.3 mV) and 1.09% on VSS (13.1 mV) at the peak workload's 73.3 mW, fed at the ten north taps | run 12, electrical stage |
-| Grid and via current under 70% of the LEF's DC limit at 125 C | worst 53.8% of the limit (a Metal1 VDD rail), Metal5 34.0%, TopMetal1 13.1%, vias at most 15.2%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 12, electrical stage |
-| DRC and LVS clean | DRC clean with the kit's main decks (0 markers; extra rules not run, see Tools), LVS clean, no router marker | run 12, electrical stage |
+| Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 1.03% (12.3 mV) on VDD and 1.09% (13.1 mV) on VSS at the peak workload's 73.3 mW, fed at the ten north taps | run 12, third ECO round |
+| Grid and via current under 70% of the LEF's DC limit at 125 C | worst 53.8% of the limit (a Metal1 VDD rail), Metal5 34.0%, TopMetal1 13.1%, vias at most 15.1%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 12, third ECO round |
+| DRC and LVS clean | DRC clean with the kit's main decks (0 markers; extra rules not run, see Tools), LVS clean, no router marker | run 12, third ECO round |
 | Response pin to fail flag at most four cycles | 4 cycles | bench `test=workload` |
 | Pattern of N shifts in at most N + 8 cycles | N + 8 in every timed pattern | bench `test=workload`, `test=mixed` at D = 1 and 16 |
-| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,953 after synthesis at a queue depth of 6; 29,398 counted by sign-off on the final netlist | run 12, electrical stage |
+| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,953 after synthesis at a queue depth of 6; 29,398 counted by sign-off on the final netlist | run 12, third ECO round |
 
 Figures from the bench are those of the whole `signoff run` (`make signoff`)
 on run 12's final database, as are the layout figures; the runs before it
@@ -82,8 +80,8 @@ The RTL is frozen at the sources of commit db08ddb, which are unchanged in
 this version. The routed runs called for no further RTL change: run 12's
 misses before its ECO were single-drive gates and registers on long routed
 wires and SRAM data inputs short of hold, which buffers and delay cells mend
-without a change of the logic, and its second ECO round met setup and hold in
-every mode and at every corner (`runs/routed_run12.rst`). At 50% utilization the frozen netlist gives this
+without a change of the logic, and after its third ECO round the block passed
+sign-off (`runs/routed_run12.rst`). At 50% utilization the frozen netlist gives this
 outline, which `FROZEN_DIE` in `flow/config.mk` now holds fixed:
 
 | | Width (um) | Height (um) | Area (mm2) |
@@ -151,7 +149,7 @@ trunks have since removed.
 | `timing`, `picture` | placed timing report and the layout picture |
 | `stitch`, `cts`, `grt`, `route`, `gds` | back-end stages in `build/lathe_rcu/backend/`, from the placed database |
 | `views` | hand-off views of the final database: GDS, LEF, Liberty (slow, typical, fast, each in a run of its own), netlist, SPEF, SDC |
-| `eco` | two ECO rounds of `flow/scripts/eco.tcl` and then the electrical stage of `flow/scripts/eco_electrical.tcl`, each on sign-off's extraction of the database before it (`build/lathe_rcu/backend/eco`, `eco_2`, `eco_electrical`), each finished and streamed |
+| `eco` | two ECO rounds of `flow/scripts/eco.tcl`, the electrical stage of `flow/scripts/eco_electrical.tcl` and a third round of `eco.tcl`, each on sign-off's extraction of the database before it (`build/lathe_rcu/backend/eco`, `eco_2`, `eco_electrical`, `eco_3`), each finished and streamed |
 | `routed-picture` | `runs/lathe_rcu_routed.png`, the final layout without supply wires |
 | `signoff` | the whole `signoff run` on the final database, then the project's own checks; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 | `check-four-state`, `check-bist-netlist`, `check-scan`, `check-current-density`, `check-own-faults` | the project's own checks |
