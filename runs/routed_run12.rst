@@ -310,3 +310,18 @@ faults.
 The hand-off views (``make views``) and ``lathe_rcu_routed.png`` (``make
 routed-picture``) were made from this database, and the IR pictures from
 this run's node voltages.
+
+How the stages were run
+-----------------------
+
+The second round, the electrical stage and the third round were added to
+``flow/backend_targets.mk`` while the run went on, each after the sign-off
+figures of the stage before it. The first round and the stages before it ran
+from ``make gds`` and ``make eco``; the second round and the electrical stage
+from ``make eco``; the third round and its parasitics run were started by
+hand, with the command lines of the make rules committed with it. Each time
+the sign-off configuration was pointed at the next stage, the stamps of the
+finished stages were touched in order, since the configuration's copies that
+those stages read are the same after the change. The whole sign-off runs on
+the first round and the electrical stage each ran while the next stage was
+being built.
