@@ -323,5 +323,5 @@ hand, with the command lines of the make rules committed with it. Each time
 the sign-off configuration was pointed at the next stage, the stamps of the
 finished stages were touched in order, since the configuration's copies that
 those stages read are the same after the change. The whole sign-off runs on
-the first round and the electrical stage each ran while the next stage was
+the first two rounds and the electrical stage each ran while the next stage was
 being built.
