@@ -482,7 +482,10 @@ Clock tree
 registers on port paths (R1, R4 and the ingress, egress and ring registers at
 the pins) take their clock near the mean arrival, which the port budgets
 assume. The clock pins of the SRAMs take their clock about 0.3 ns ahead of the
-registers beside them, as derived under "Read and hold budgets".
+registers beside them, as derived under "Read and hold budgets". The tree is
+built for that lead. The ECO's stronger SRAM clock buffers and the extracted
+wires then move it, and the repair's hold buffers close what the lead does
+not give.
 
 Power grid
 ----------

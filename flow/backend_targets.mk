@@ -19,7 +19,7 @@ orfs_in = $(MAKE) --no-print-directory -C $(ORFS_DIR) DESIGN_CONFIG=$(BACKEND_CO
 BACKEND_ORFS = $(call orfs_in,$(BACKEND_WORK))
 ECO_ORFS = $(call orfs_in,$(ECO_WORK))
 
-.PHONY: stitch check-scan-stitch cts grt route finish gds eco views routed-picture signoff
+.PHONY: stitch check-scan-stitch cts grt route finish gds eco views routed-picture sram-clock signoff
 
 # Each stage reruns when its database or its own scripts change. A change of flow/backend.mk alone
 # reruns nothing: restart the stage it concerns with 'make backend-do-STEP' (ORFS step names, such
@@ -122,17 +122,29 @@ $(eval $(call eco_round,$(ECO_WORK),$(ELECTRICAL_WORK)/results,$(ELECTRICAL_SIGN
 
 # Hand-off views of the final database: GDS, LEF, Liberty at each corner in a session of its own,
 # netlist, SPEF and the functional SDC
+# The timing views are written without set_driving_cell, because write_timing_model adds the
+# driver's delay at clk_core to every arc and so makes the clock-to-output times look later than they are
 views: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
+	sed '/^set_driving_cell/d' flow/constraints/lathe_rcu_func.sdc > $(VIEWS_DIR)/lathe_rcu_model.sdc
 	for corner in slow typ fast; do \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(CURDIR)/flow/constraints/lathe_rcu_func.sdc || exit 1; \
+	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/lathe_rcu_model.sdc || exit 1; \
 	done
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/lathe_rcu.gds
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/lathe_rcu.v
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/lathe_rcu.spef
 	cp flow/constraints/lathe_rcu_func.sdc $(VIEWS_DIR)/lathe_rcu.sdc
 	ls -l $(VIEWS_DIR)
+
+# Clock lead of the SRAM clock pins on the registers' mean, on the final database with sign-off's
+# extraction at the slow and fast corners
+sram-clock: $(ECO_RESULTS)/6_final.gds
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_sram_clock.tcl RUN_LOG_NAME_STEM=sram_clock_$${corner%%_*} \
+	    CORNERS=$${corner%%_*} REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_SDC=$(CURDIR)/flow/constraints/lathe_rcu_func.sdc \
+	    REPORT_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/$$corner.spef || exit 1; \
+	done
 
 # The whole sign-off run, then the project's own checks on its outputs
 # Both parts always run, and the target fails if either does

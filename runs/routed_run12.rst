@@ -307,9 +307,77 @@ macros), the current density (worst 53.8% of the limit, on a Metal1 rail;
 vias at most 15.1%), and the own-fault run, which caught all 4 of its
 faults.
 
+OpenSTA's own fanout report in sign-off's timing folder lists two pins over
+the kit's limit of 8, ``clkbuf_4_3__f_u_arbiter.data_clk/X`` at 23 and
+``fanout19741/X`` at 12. Of their loads 18 and 6 are ``sg13g2_antennanp``
+diodes from antenna repair, which sign-off's electrical check leaves aside,
+so the two cells drive 5 and 6 gates.
+
 The hand-off views (``make views``) and ``lathe_rcu_routed.png`` (``make
 routed-picture``) were made from this database, and the IR pictures from
 this run's node voltages.
+
+Timing views after sign-off
+---------------------------
+
+The first views of the final database were written from the functional SDC,
+whose ``set_driving_cell`` puts an ``sg13g2_buf_4`` ahead of ``clk_core`` too.
+``write_timing_model`` counts that driver's delay into every arc of the model,
+so each clock-to-output time came out later by the driver's delay, which at
+the top would hide hold misses at the block's outputs. ``make views`` now
+writes the models from a copy of the SDC without ``set_driving_cell``
+(``lathe_rcu_model.sdc`` in the views folder), each corner still in an
+OpenROAD run of its own. The hand-off SDC keeps the driving cell. Clock to
+output at the smallest load in the table (1 fF), rising:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Output
+     - Slow, before and after (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``egr_valid``
+     - 3.338, 3.004
+     - 2.159, 1.972
+     - 1.493, 1.388
+   * - ``flag_valid``
+     - 3.568, 3.209
+     - 2.288, 2.089
+     - 1.570, 1.465
+   * - ``stim_data[0]``
+     - 3.533, 3.174
+     - 2.252, 2.053
+     - 1.549, 1.443
+
+SRAM clock lead on the final database
+-------------------------------------
+
+``make sram-clock`` (``flow/scripts/report_sram_clock.tcl``) reads the final
+database with sign-off's extraction, one corner a run, and gives the arrival
+at each SRAM's clock pins against the mean arrival of the registers that
+launch into its inputs and of those that capture its outputs. The tree was
+built with leads of 0.20 ns to 0.34 ns on the registers' mean, on placement
+parasitics. On the final database they have spread::
+
+   SRAM clock: clk_core registers at 2.714 ns mean
+   SRAM clock: u_exp1.u_macro   clock 2.718 ns, lead -0.069 ns on its launch registers, -0.193 ns on its capture registers, -0.004 ns on the mean
+   SRAM clock: u_log0h.u_macro  clock 2.206 ns, lead 0.603 ns on its launch registers, 0.282 ns on its capture registers, 0.508 ns on the mean
+   SRAM clock: u_stim0.u_macro  clock 2.058 ns, lead 0.563 ns on its launch registers, 0.440 ns on its capture registers, 0.656 ns on the mean
+   SRAM clock: 11 SRAMs, lead -0.193 to 0.603 ns on their own registers
+
+At the fast corner the leads are -0.073 ns to 0.277 ns. Two causes move
+them. The first ECO round swaps each SRAM's last clock buffer to
+``sg13g2_buf_8`` for the clock-pin slew at typical, which makes those clocks
+earlier, most where the tap had two or three buffers in series (``u_stim0``,
+``u_stim1``, ``u_log1l``). The extraction also moves the registers' mean
+from 3.034 ns (placement parasitics at the tree) to 2.714 ns. The plan's lead
+of about 0.3 ns therefore holds for some SRAMs only. Sign-off's hold and
+setup checks pass at every corner with these leads, as above, so the repair's
+hold buffers carry the rest of the SRAM input hold. A tree that
+keeps the lead through the ECO would tap the SRAM clocks after the buffer
+swap. That was not run.
 
 How the stages were run
 -----------------------

@@ -148,8 +148,9 @@ trunks have since removed.
 | `check-floorplan`, `check-floorplan-fault` | floorplan and scan targets, and the same check on damaged copies |
 | `timing`, `picture` | placed timing report and the layout picture |
 | `stitch`, `cts`, `grt`, `route`, `gds` | back-end stages in `build/lathe_rcu/backend/`, from the placed database |
-| `views` | hand-off views of the final database: GDS, LEF, Liberty (slow, typical, fast, each in a run of its own), netlist, SPEF, SDC |
+| `views` | hand-off views of the final database: GDS, LEF, Liberty (slow, typical, fast, each in a run of its own and written without the SDC's driving cell), netlist, SPEF, SDC |
 | `eco` | two ECO rounds of `flow/scripts/eco.tcl`, the electrical stage of `flow/scripts/eco_electrical.tcl` and a third round of `eco.tcl`, each on sign-off's extraction of the database before it (`build/lathe_rcu/backend/eco`, `eco_2`, `eco_electrical`, `eco_3`), each finished and streamed |
+| `sram-clock` | the SRAM clock pins' lead on their launch and capture registers at slow and fast, from sign-off's extraction of the final database (after `make signoff`) |
 | `routed-picture` | `runs/lathe_rcu_routed.png`, the final layout without supply wires |
 | `signoff` | the whole `signoff run` on the final database, then the project's own checks; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 | `check-four-state`, `check-bist-netlist`, `check-scan`, `check-current-density`, `check-own-faults` | the project's own checks |
