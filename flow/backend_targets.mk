@@ -6,7 +6,8 @@ BACKEND_PLACED ?= $(CURDIR)/build/lathe_rcu/results/3_place.odb
 BACKEND_WORK ?= $(CURDIR)/build/lathe_rcu/backend
 BACKEND_RESULTS = $(BACKEND_WORK)/results
 ECO_WORK = $(BACKEND_WORK)/eco_3
-ECO_RESULTS = $(ECO_WORK)/results
+FINAL_WORK = $(BACKEND_WORK)/eco_antenna
+ECO_RESULTS = $(FINAL_WORK)/results
 VIEWS_DIR = $(BACKEND_WORK)/views
 SIGNOFF_CONFIG ?= signoff/lathe_rcu.toml
 SIGNOFF_OUT ?= build/signoff/lathe_rcu
@@ -17,9 +18,9 @@ BACKEND_THREADS = 8
 orfs_in = $(MAKE) --no-print-directory -C $(ORFS_DIR) DESIGN_CONFIG=$(BACKEND_CONFIG) NUM_CORES=$(BACKEND_THREADS) \
 	WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 BACKEND_ORFS = $(call orfs_in,$(BACKEND_WORK))
-ECO_ORFS = $(call orfs_in,$(ECO_WORK))
+ECO_ORFS = $(call orfs_in,$(FINAL_WORK))
 
-.PHONY: stitch check-scan-stitch cts grt route finish gds eco views routed-picture sram-clock signoff
+.PHONY: stitch check-scan-stitch cts grt route finish gds eco views routed-picture sram-clock antenna-probe ir-pictures signoff
 
 # Each stage reruns when its database or its own scripts change. A change of flow/backend.mk alone
 # reruns nothing: restart the stage it concerns with 'make backend-do-STEP' (ORFS step names, such
@@ -65,7 +66,7 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/5_route.odb
 # configuration pointed at that database, run for its parasitics alone. The stock final report
 # extracts nominal wires, and sign-off then read 0.7 ns more setup miss (run 10).
 # $(1): the folder of the copy, $(2): the results folder it points at, $(3): the database it needs
-FINAL_RESULTS = build/lathe_rcu/backend/eco_3/results
+FINAL_RESULTS = build/lathe_rcu/backend/eco_antenna/results
 define signoff_parasitics
 $(1)/parasitics.done: $(3) $(SIGNOFF_CONFIG)
 	mkdir -p $(1)
@@ -120,6 +121,16 @@ $(ELECTRICAL_WORK)/results/6_final.gds: $(ECO2_SIGNOFF)/parasitics.done flow/scr
 $(eval $(call signoff_parasitics,$(ELECTRICAL_SIGNOFF),build/lathe_rcu/backend/eco_electrical/results,$(ELECTRICAL_WORK)/results/6_final.gds))
 $(eval $(call eco_round,$(ECO_WORK),$(ELECTRICAL_WORK)/results,$(ELECTRICAL_SIGNOFF),$(ELECTRICAL_WORK)/reports/6_0_eco_drc.rpt))
 
+# Then antenna diodes on the SRAM input nets that the kit's antenna deck, in the stricter form that
+# counts no driver joined only above the layer, finds over the ratio of 200 in the third round's GDS.
+# The list is written by 'make antenna-probe'; the stage reroutes only what it moves.
+$(FINAL_WORK)/results/6_final.gds: $(ECO_WORK)/results/6_final.gds flow/scripts/eco_antenna.tcl flow/antenna_sram_pins.txt
+	mkdir -p $(FINAL_WORK)/results
+	$(call orfs_in,$(FINAL_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_antenna.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT=$(ECO_WORK)/results/6_final.odb ECO_INPUT_SDC=$(ECO_WORK)/results/6_final.sdc \
+	  ECO_ANTENNA_PINS=$(CURDIR)/flow/antenna_sram_pins.txt
+	$(call orfs_in,$(FINAL_WORK)) do-6_report do-gds
+
 # Hand-off views of the final database: GDS, LEF, Liberty at each corner in a session of its own,
 # netlist, SPEF and the functional SDC
 # The timing views are written without set_driving_cell, because write_timing_model adds the
@@ -146,12 +157,27 @@ sram-clock: $(ECO_RESULTS)/6_final.gds
 	    REPORT_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/$$corner.spef || exit 1; \
 	done
 
+# Strict antenna probe of the final GDS: the kit's antenna deck in the stricter form of sign-off's
+# notes, which also reads the wires inside the SRAMs. It fails when any gate is over the ratio and
+# then writes the SRAM pins next to those gates for flow/antenna_sram_pins.txt. About 30 minutes.
+# ANTENNA_GDS and ANTENNA_ODB name another database, such as the third round's, and ANTENNA_OUT its folder.
+ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
+ANTENNA_ODB ?= $(ECO_RESULTS)/6_final.odb
+ANTENNA_OUT ?= $(BACKEND_WORK)/antenna_probe
+antenna-probe: $(ECO_RESULTS)/6_final.gds
+	scripts/antenna_probe.sh $(ANTENNA_GDS) $(ANTENNA_ODB) $(ANTENNA_OUT)
+
 # The whole sign-off run, then the project's own checks on its outputs
 # Both parts always run, and the target fails if either does
 # Picture of the final layout without the supply wires, for the run records
 routed-picture: $(ECO_RESULTS)/6_final.gds
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_FILE=$(CURDIR)/runs/lathe_rcu_routed.png \
 	  openroad -no_init -exit flow/scripts/views_pictures.tcl
+
+# Static drop on Metal1 from the node voltages of the last sign-off run, for the run records
+ir-pictures:
+	tclsh flow/scripts/views_ir_picture.tcl $(SIGNOFF_OUT)/ir/VDD.voltage.csv 1.2 Metal1 runs/lathe_rcu_ir_vdd.png
+	tclsh flow/scripts/views_ir_picture.tcl $(SIGNOFF_OUT)/ir/VSS.voltage.csv 0.0 Metal1 runs/lathe_rcu_ir_vss.png
 
 signoff: $(ECO_RESULTS)/6_final.gds
 	status=0; \
