@@ -275,8 +275,8 @@ antenna round mended 3 nets. The round took 37 minutes and its final report
 and GDS 8. The figures after it are the round's own nominal extraction; the
 sign-off figures follow.
 
-Sign-off of the final database
-------------------------------
+Sign-off of the third round's database
+--------------------------------------
 
 A run of sign-off's parasitics, electrical and slack checks on the third
 round's database found every pin within its limits and setup and hold met in
@@ -313,9 +313,121 @@ the kit's limit of 8, ``clkbuf_4_3__f_u_arbiter.data_clk/X`` at 23 and
 diodes from antenna repair, which sign-off's electrical check leaves aside,
 so the two cells drive 5 and 6 gates.
 
-The hand-off views (``make views``) and ``lathe_rcu_routed.png`` (``make
-routed-picture``) were made from this database, and the IR pictures from
-this run's node voltages.
+The hand-off views, ``lathe_rcu_routed.png`` and the IR pictures were first
+made from this database and this run, and were made again from the antenna
+stage's below.
+
+Antenna stage
+-------------
+
+Sign-off's antenna check and the kit's ``antenna.drc`` pass the third round's
+GDS, but sign-off's notes warn that the kit's deck counts a driver that joins
+a net only through a higher metal, and give a stricter form of the deck that
+does not. ``scripts/antenna_probe.sh`` derives that form in the build folder
+and runs it on the whole block (31 minutes, one thread). On the third round's
+GDS it failed::
+
+   antenna probe: 32 gate markers over the cumulative metal ratio without a diode
+   antenna probe: gate at 2017.495 1584.73 241.2
+   antenna probe: gate at 2044.525 1358.452 233.1
+   antenna probe: gate at 1631.585 970.862 226.2
+
+The 32 markers are the two halves of 16 gates, every one inside an SRAM, 14 um
+to 54 um behind its input pin, at ratios of 203.7 to 241.2 against the limit
+of 200, and up to Metal3 no diffusion of over 0.16 um2 is joined to them. The
+macro's LEF gives the metal inside each pin (16.1 um2 of Metal2 on a gate of
+0.20 um2 at ``B_BIST_ADDR[7]`` of ``u_log1l``, a ratio of 81), but OpenROAD's
+``check_antennas``, which sign-off's antenna check runs, leaves it out. On
+that pin's net it reads a cumulative ratio of 1.41 at Metal2 and 159.75 at
+Metal3, and with the pin's 81 added that is the deck's 241.2.
+
+``flow/scripts/eco_antenna.tcl`` puts one ``sg13g2_antennanp`` on the net of
+each listed SRAM pin, in front of the pin and just beyond the macro's halo,
+and routes what moved. It is the last stage of ``make eco``
+(``backend/eco_antenna``).
+
+The first list took every input pin within 0.05 um of the distance of the
+nearest one to each gate: 57 pins on 44 nets. The stage added 44 diodes and
+rerouted 52 nets (271 markers to none in four iterations, one antenna repair,
+68 to none in four more; 32 minutes and 7 for the final report and GDS), and
+the whole ``signoff run`` on it passed (hold +0.029 ns, setup +0.280 ns). The
+probe on it still failed, on three gates of unchanged ratio::
+
+   antenna probe: 6 gate markers over the cumulative metal ratio without a diode
+   antenna probe: gate at 2017.495 1584.73 241.2
+   antenna probe: gate at 1631.585 970.862 226.2
+   antenna probe: gate at 2057.275 1371.3 219.6
+
+Tracing those gates' wires from poly to Metal3 in KLayout showed that they
+leave their macros 2.5 um to 6.5 um to the side of the gate, at pins that the
+first list did not hold (``B_BIST_ADDR[7]`` of ``u_log1l``, ``A_ADDR[1]`` of
+``u_inj1`` and ``A_BIST_ADDR[1]`` of ``u_log1h``). The probe now traces every
+marked gate that way (``scripts/antenna_gate_pins.py``) and lists the pin
+where its wires leave the macro (``flow/antenna_sram_pins.txt``): 16 gates
+lead to 16 pins, one each. The stage was then run again from the third
+round's database with that list.
+
+The second run added 16 diodes, moved cells by at most 19.7 um and rerouted
+18 nets. The router cleared its markers in four iterations (129 to none) and
+no antenna repair was needed. The stage took 14 minutes and its final report
+and GDS 7. The probe on its GDS passed::
+
+   antenna probe: 0 gate markers over the cumulative metal ratio without a diode
+
+Sign-off of the final database
+------------------------------
+
+The whole ``signoff run`` on the antenna stage's database (``make signoff
+SIGNOFF_ARGS=--record``) took 32 minutes and ended::
+
+   PASS  electrical   28 of 28 items passed, 407 s
+   PASS  slack        60 of 60 items passed, 446 s
+   PASS  ir           2 of 2 items passed, 997 s
+   PASS  lvs          12 of 12 items passed, 1736 s
+   PASS  drc          3 of 3 items passed, 1912 s
+   SIGNOFF PASS lathe_rcu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are those of the third round's run to within a picosecond or a
+few hundred um, since only 18 nets moved:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Third round
+     - Antenna stage
+   * - Setup, slow, ``func`` and ``bist`` (ns)
+     - +0.280
+     - +0.280
+   * - Hold, worst over modes and corners (ns)
+     - +0.035 (fast)
+     - +0.035 (fast)
+   * - Static IR drop, VDD and VSS
+     - 1.03%, 1.09%
+     - 1.03%, 1.09%
+   * - Power at the peak workload (mW)
+     - 73.32
+     - 73.32
+   * - Placed cells
+     - 55,274
+     - 55,290
+   * - Cell area (um2)
+     - 1,256,626
+     - 1,256,713
+   * - Signal wire (um)
+     - 4,494,991
+     - 4,495,078
+
+Clock-pin slew at typical is at most 104.2 ps and DRC ran the kit's main decks
+only, as before. The project's own checks on its final netlist and IR run
+passed: the four-state simulation, the scan shift through all 16 chains
+(11,263 of 11,263 flops), the memory BIST of the final netlist (all 11
+macros), the current density (worst 53.8% of the limit on a Metal1 rail, vias
+at most 15.1%) and the own-fault run (4 of 4 faults caught). The hand-off
+views (``make views``), ``lathe_rcu_routed.png`` (``make routed-picture``)
+and the IR pictures (``make ir-pictures``) were made from this database and
+run.
 
 Timing views after sign-off
 ---------------------------
@@ -328,7 +440,8 @@ the top would hide hold misses at the block's outputs. ``make views`` now
 writes the models from a copy of the SDC without ``set_driving_cell``
 (``lathe_rcu_model.sdc`` in the views folder), each corner still in an
 OpenROAD run of its own. The hand-off SDC keeps the driving cell. Clock to
-output at the smallest load in the table (1 fF), rising:
+output at the smallest load in the table (1 fF), rising, on the third round's
+database (the antenna stage's views give the same to 0.1 ps):
 
 .. list-table::
    :header-rows: 1
@@ -359,13 +472,14 @@ database with sign-off's extraction, one corner a run, and gives the arrival
 at each SRAM's clock pins against the mean arrival of the registers that
 launch into its inputs and of those that capture its outputs. The tree was
 built with leads of 0.20 ns to 0.34 ns on the registers' mean, on placement
-parasitics. On the final database they have spread::
+parasitics. On the final database, the antenna stage's, they have spread
+(the third round's database gave the same to a picosecond)::
 
    SRAM clock: clk_core registers at 2.714 ns mean
    SRAM clock: u_exp1.u_macro   clock 2.718 ns, lead -0.069 ns on its launch registers, -0.193 ns on its capture registers, -0.004 ns on the mean
-   SRAM clock: u_log0h.u_macro  clock 2.206 ns, lead 0.603 ns on its launch registers, 0.282 ns on its capture registers, 0.508 ns on the mean
+   SRAM clock: u_log0h.u_macro  clock 2.207 ns, lead 0.604 ns on its launch registers, 0.281 ns on its capture registers, 0.508 ns on the mean
    SRAM clock: u_stim0.u_macro  clock 2.058 ns, lead 0.563 ns on its launch registers, 0.440 ns on its capture registers, 0.656 ns on the mean
-   SRAM clock: 11 SRAMs, lead -0.193 to 0.603 ns on their own registers
+   SRAM clock: 11 SRAMs, lead -0.193 to 0.604 ns on their own registers
 
 At the fast corner the leads are -0.073 ns to 0.277 ns. Two causes move
 them. The first ECO round swaps each SRAM's last clock buffer to
@@ -378,6 +492,20 @@ setup checks pass at every corner with these leads, as above, so the repair's
 hold buffers carry the rest of the SRAM input hold. A tree that
 keeps the lead through the ECO would tap the SRAM clocks after the buffer
 swap. That was not run.
+
+Rebuild from a clean checkout
+-----------------------------
+
+A fresh clone of commit 8320f1d, built by ``make eco`` into an empty build
+folder on 8 threads, gave the same results as run 12 at every stage it
+reached. The synthesized netlist differs only in the source paths of its
+attributes. The placed, scan and clock-tree databases are equal byte for
+byte. The global-route database holds the same cells at the same places with
+the same number of guides, though its file differs. The router's marker counts
+matched iteration by iteration, and the routed database, the final DEF and
+the final netlist are equal byte for byte. The clone was stopped in its first
+ECO round, to give the cores to the antenna stage, so the ECO stages were not
+rebuilt.
 
 How the stages were run
 -----------------------
@@ -393,3 +521,10 @@ finished stages were touched in order, since the configuration's copies that
 those stages read are the same after the change. The whole sign-off runs on
 the first two rounds and the electrical stage each ran while the next stage was
 being built.
+
+The antenna stage ran from ``make eco`` both times, after the sign-off
+configuration had been pointed at it and the stamps of the finished stages had
+been touched in order as before. After its second run a comment in
+``flow/scripts/eco_antenna.tcl`` was corrected, and the stage's GDS was
+touched, since no command changed. The second run's sign-off and the strict
+antenna probe ran side by side.

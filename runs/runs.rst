@@ -253,20 +253,42 @@ parasitics.
      - met (+0.035 worst, at fast)
      - 0
      - 0 router markers; DRC and LVS clean; SIGNOFF PASS
+   * - 12
+     - as above; antenna stage, 44 diodes at the SRAM pins nearest the gates
+       that the strict antenna deck marks
+     - antenna stage, first list, sign-off
+     - +0.280
+     - 0.00
+     - met (+0.029 worst, at fast)
+     - 0
+     - 0 router markers; DRC and LVS clean; SIGNOFF PASS; 3 of 16 gates
+       still over the ratio in the strict deck
+   * - 12
+     - antenna stage again from the third round, 16 diodes at the pins that
+       the marked gates' wires were traced to
+     - antenna stage, sign-off
+     - +0.280
+     - 0.00
+     - met (+0.035 worst, at fast)
+     - 0
+     - 0 router markers; DRC and LVS clean; SIGNOFF PASS; no gate over
+       the ratio in the strict deck
 
 Run 12's figures from the detailed route on are sign-off's, on its own
 extraction, and its ECO figures are those of the whole ``signoff run`` on
-each stage's database. Its first
-build was lost with its machine during the first ECO round; the rebuild
-matched it at every stage compared (``routed_run12.rst``). Its route step took
-72 minutes, the ECO rounds 75 and 41, the electrical stage 40 and the third
-round 37, each with 8 more for the final report and GDS.
-``lathe_rcu_routed.png`` is its layout after the third round, ``lathe_rcu_congestion_run12.png`` its
-global-route congestion, and ``lathe_rcu_ir_vdd.png`` and
-``lathe_rcu_ir_vss.png`` its static drop on Metal1. ``signoff.csv`` is
-generated: ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``)
-wrote it from the whole run on run 12's final database, and sign-off's
-record check holds later runs to it.
+each stage's database. Its first build was lost with its machine during the
+first ECO round; the rebuild matched it at every stage compared, and a later
+build from a clean checkout matched it byte for byte up to the routed
+database (``routed_run12.rst``). Its route step took 72 minutes, the ECO
+rounds 75 and 41, the electrical stage 40, the third round 37 and the antenna
+stage 32 and 14 in its two runs, each with 7 or 8 more for the final report
+and GDS. ``lathe_rcu_routed.png`` is its layout after the antenna stage,
+``lathe_rcu_congestion_run12.png`` its global-route congestion, and
+``lathe_rcu_ir_vdd.png`` and ``lathe_rcu_ir_vss.png`` its static drop on
+Metal1. ``signoff.csv`` is generated: ``signoff run --record`` (``make signoff
+SIGNOFF_ARGS=--record``) wrote it from the whole run on run 12's final
+database, the antenna stage's, and sign-off's record check holds later runs
+to it.
 
 Run 10's detailed-route figures are sign-off's, on its own extraction of the
 routed database before the ECO (``routed_run10.rst``). Its global route took
@@ -310,6 +332,7 @@ Records
 - ``routed_run11.rst``: run 11, the split trunks, the repairs on sign-off-like
   wires, and the Metal5 straps that closed the SRAM pin access.
 - ``routed_run12.rst``: run 12, the straps clear of the SRAM pin edges, the
-  converged route, the ECO rounds and the electrical stage.
+  converged route, the ECO rounds, the electrical stage, the antenna stage
+  and the rebuild from a clean checkout.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.

@@ -19,28 +19,30 @@ and all 529 signal pins on the south edge.
 **The block is signed off: SIGNOFF PASS.** Run 12 took the frozen RTL from
 synthesis to a routed, streamed GDS with no router marker and no antenna
 violation, then through two ECO rounds, an electrical stage and a third ECO
-round, each on sign-off's extraction of the database before it (`make eco`).
-The whole `signoff run` on the final database (`make signoff`) passed every
-check: DRC with the kit's main decks (its extra rules are left out, see
-Tools), LVS, the grid, IR, clocks, routing, antenna, the electrical limits,
-and setup and hold in every mode and at every corner. `signoff/pending` is
-empty. The project's own checks on the final netlist and the IR run passed.
-The runs and their figures are recorded in `runs/routed_run12.rst`.
+round, each on sign-off's extraction of the database before it, and last an
+antenna stage that puts a diode on 16 SRAM input nets (`make eco`). The whole
+`signoff run` on the final database (`make signoff`) passed every check: DRC
+with the kit's main decks (its extra rules are left out, see Tools), LVS, the
+grid, IR, clocks, routing, antenna, the electrical limits, and setup and hold
+in every mode and at every corner. `signoff/pending` is empty. The project's
+own checks on the final netlist and the IR run passed, and so did the strict
+antenna probe on the final GDS (see Tools). The runs and their figures are
+recorded in `runs/routed_run12.rst`.
 
 ## Targets
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.280 ns worst setup slack in `func` and `bist` at slow, +8.059 ns in `shift`; sign-off, extracted parasitics | run 12, third ECO round |
-| Hold at slow and fast, 50 ps uncertainty | worst +0.035 ns over all modes at slow, typical and fast (slow +0.085, fast +0.035 ns in `func`) | run 12, third ECO round |
-| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks; port slack inside the setup figure above; registers on port paths within 431 ps of the mean clock arrival | run 12, third ECO round |
+| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.280 ns worst setup slack in `func` and `bist` at slow, +8.059 ns in `shift`; sign-off, extracted parasitics | run 12, antenna stage |
+| Hold at slow and fast, 50 ps uncertainty | worst +0.035 ns over all modes at slow, typical and fast (slow +0.085, fast +0.035 ns in `func`) | run 12, antenna stage |
+| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks; port slack inside the setup figure above; registers on port paths within 431 ps of the mean clock arrival | run 12, antenna stage |
 | Starting utilization 50% | 50.02% at the floorplan (frozen outline, see RTL freeze) | run 12 |
-| Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 1.03% (12.3 mV) on VDD and 1.09% (13.1 mV) on VSS at the peak workload's 73.3 mW, fed at the ten north taps | run 12, third ECO round |
-| Grid and via current under 70% of the LEF's DC limit at 125 C | worst 53.8% of the limit (a Metal1 VDD rail), Metal5 34.0%, TopMetal1 13.1%, vias at most 15.1%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 12, third ECO round |
-| DRC and LVS clean | DRC clean with the kit's main decks (0 markers; extra rules not run, see Tools), LVS clean, no router marker | run 12, third ECO round |
+| Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 1.03% (12.3 mV) on VDD and 1.09% (13.1 mV) on VSS at the peak workload's 73.3 mW, fed at the ten north taps | run 12, antenna stage |
+| Grid and via current under 70% of the LEF's DC limit at 125 C | worst 53.8% of the limit (a Metal1 VDD rail), Metal5 34.0%, TopMetal1 13.1%, vias at most 15.1%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 12, antenna stage |
+| DRC and LVS clean | DRC clean with the kit's main decks (0 markers; extra rules not run, see Tools), LVS clean, no router marker | run 12, antenna stage |
 | Response pin to fail flag at most four cycles | 4 cycles | bench `test=workload` |
 | Pattern of N shifts in at most N + 8 cycles | N + 8 in every timed pattern | bench `test=workload`, `test=mixed` at D = 1 and 16 |
-| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,953 after synthesis at a queue depth of 6; 29,398 counted by sign-off on the final netlist | run 12, third ECO round |
+| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,953 after synthesis at a queue depth of 6; 29,398 counted by sign-off on the final netlist | run 12, antenna stage |
 
 Figures from the bench are those of the whole `signoff run` (`make signoff`)
 on run 12's final database, as are the layout figures; the runs before it
@@ -81,8 +83,9 @@ this version. The routed runs called for no further RTL change: run 12's
 misses before its ECO were single-drive gates and registers on long routed
 wires and SRAM data inputs short of hold, which buffers and delay cells mend
 without a change of the logic, and after its third ECO round the block passed
-sign-off (`runs/routed_run12.rst`). At 50% utilization the frozen netlist gives this
-outline, which `FROZEN_DIE` in `flow/config.mk` now holds fixed:
+sign-off, as it did after the antenna stage (`runs/routed_run12.rst`). At 50%
+utilization the frozen netlist gives this outline, which `FROZEN_DIE` in
+`flow/config.mk` now holds fixed:
 
 | | Width (um) | Height (um) | Area (mm2) |
 |---|---|---|---|
@@ -138,6 +141,15 @@ over two hours without finishing when the run was stopped. The other extra
 decks of that run found only the TopMetal1 slit markers that the split
 trunks have since removed.
 
+Sign-off's antenna check runs OpenROAD's `check_antennas`, which leaves out
+the metal that an SRAM's LEF gives inside each input pin, so it passed nets
+whose gates inside the SRAMs were over the ratio (`runs/routed_run12.rst`).
+Sign-off's notes give a stricter form of the kit's antenna deck, which counts
+no driver that joins a net only through a higher metal and so also reads the
+wires inside the SRAMs up to their first gate. `make antenna-probe` runs it.
+It is the project's own probe, not a sign-off check, and its list of SRAM pins
+drives the antenna stage of the ECO.
+
 ## Make targets
 
 | Target | What it builds |
@@ -149,8 +161,10 @@ trunks have since removed.
 | `timing`, `picture` | placed timing report and the layout picture |
 | `stitch`, `cts`, `grt`, `route`, `gds` | back-end stages in `build/lathe_rcu/backend/`, from the placed database |
 | `views` | hand-off views of the final database: GDS, LEF, Liberty (slow, typical, fast, each in a run of its own and written without the SDC's driving cell), netlist, SPEF, SDC |
-| `eco` | two ECO rounds of `flow/scripts/eco.tcl`, the electrical stage of `flow/scripts/eco_electrical.tcl` and a third round of `eco.tcl`, each on sign-off's extraction of the database before it (`build/lathe_rcu/backend/eco`, `eco_2`, `eco_electrical`, `eco_3`), each finished and streamed |
+| `eco` | two ECO rounds of `flow/scripts/eco.tcl`, the electrical stage of `flow/scripts/eco_electrical.tcl` and a third round of `eco.tcl`, each on sign-off's extraction of the database before it, then the antenna stage of `flow/scripts/eco_antenna.tcl` (`build/lathe_rcu/backend/eco`, `eco_2`, `eco_electrical`, `eco_3`, `eco_antenna`), each finished and streamed |
 | `sram-clock` | the SRAM clock pins' lead on their launch and capture registers at slow and fast, from sign-off's extraction of the final database (after `make signoff`) |
+| `antenna-probe` | the kit's antenna deck in the stricter form of sign-off's notes on the final GDS (about 30 minutes); it fails on any gate over the ratio and then lists the SRAM pins beside those gates for `flow/antenna_sram_pins.txt` |
+| `ir-pictures` | `runs/lathe_rcu_ir_vdd.png` and `runs/lathe_rcu_ir_vss.png`, the static drop on Metal1 from the node voltages of the last `make signoff` |
 | `routed-picture` | `runs/lathe_rcu_routed.png`, the final layout without supply wires |
 | `signoff` | the whole `signoff run` on the final database, then the project's own checks; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 | `check-four-state`, `check-bist-netlist`, `check-scan`, `check-current-density`, `check-own-faults` | the project's own checks |
