@@ -89,3 +89,9 @@ max = 8
 [[goal]]
 figure = "bench_flag_latency_cycles"
 max = 4
+
+# Outline fixed at RTL freeze: 2,830.56 um x 1,769.04 um (1.6:1), 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5007300
+max = 5007400
