@@ -303,14 +303,24 @@ mask settings at the start of each pattern.
    * - ``shift``
      - both 20 ns
      - 1
-     - 1
-     - Scan shift through the 16 chains
+     - timed
+     - Scan shift through the 16 chains, and capture at the same period
    * - ``bist``
      - as in ``func``
      - 0
      - 0
      - Memory BIST started from the ring, with the BIST enable of the macros
        set
+
+In ``shift`` the constraints leave ``scan_en`` free rather than holding it at
+1. Its paths to every scan enable and clock-gate test enable are therefore
+timed against its 8 ns port budget, from both clocks, together with the
+capture paths at the 20 ns period. No separate capture mode is needed,
+because with ``scan_en`` free the functional paths of a capture cycle at the
+shift period are timed in the same mode. The
+implementation flow, which times one set of constraints at the core period,
+gives ``scan_en`` an input delay of 8.0 - 20.0 + 8.333 = -3.667 ns, so that
+the repairs size its tree against the same required time.
 
 In ``bist`` the core accepts the start command only when it is idle. The
 rules for refusal, the run and the clear that ends it are given in "Lathe-RCU

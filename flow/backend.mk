@@ -21,12 +21,17 @@ export SRAM_CLOCK_BUFFER = sg13g2_buf_4
 # capacitance margins of the repair on the global routes (%). The routed wires of run 10 came out
 # longer than their estimates, and sign-off read 1.78 ns of setup where global routing read 0.09.
 export REPAIR_SETUP_MARGIN = 0.1
+# Hold margin of the repair on the global routes (ns). Between the global routes and sign-off's
+# extraction of the routed block, hold at the SRAM data inputs moved by up to 0.08 ns (run 12).
+export REPAIR_HOLD_MARGIN = 0.1
 export REPAIR_SLEW_MARGIN = 20
 export REPAIR_CAP_MARGIN = 20
 
 # Global routing
 # flow/scripts/route_global.tcl stands in for the stock step, and these settings are for it
 export ANTENNA_RATIO_MARGIN = 20
+# SRAM input pins that get an antenna diode before routing, written by 'make antenna-probe'
+export ANTENNA_SRAM_PINS = $(PROJECT_DIR)/flow/antenna_sram_pins.txt
 
 # Detailed routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -5,22 +5,21 @@ BACKEND_CONFIG ?= $(CURDIR)/flow/config.mk
 BACKEND_PLACED ?= $(CURDIR)/build/lathe_rcu/results/3_place.odb
 BACKEND_WORK ?= $(CURDIR)/build/lathe_rcu/backend
 BACKEND_RESULTS = $(BACKEND_WORK)/results
-ECO_WORK = $(BACKEND_WORK)/eco_3
-FINAL_WORK = $(BACKEND_WORK)/eco_antenna
+FINAL_WORK = $(BACKEND_WORK)/eco_2
 ECO_RESULTS = $(FINAL_WORK)/results
 VIEWS_DIR = $(BACKEND_WORK)/views
 SIGNOFF_CONFIG ?= signoff/lathe_rcu.toml
 SIGNOFF_OUT ?= build/signoff/lathe_rcu
 # --record writes the run's figures to runs/signoff.csv, which the record check holds later runs to
 SIGNOFF_ARGS ?=
-BACKEND_THREADS = 8
+BACKEND_THREADS = 12
 
 orfs_in = $(MAKE) --no-print-directory -C $(ORFS_DIR) DESIGN_CONFIG=$(BACKEND_CONFIG) NUM_CORES=$(BACKEND_THREADS) \
 	WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 BACKEND_ORFS = $(call orfs_in,$(BACKEND_WORK))
 ECO_ORFS = $(call orfs_in,$(FINAL_WORK))
 
-.PHONY: stitch check-scan-stitch cts grt route finish gds eco views routed-picture sram-clock antenna-probe ir-pictures signoff
+.PHONY: stitch check-scan-stitch cts grt route finish gds eco scan-enable routed-picture sram-clock antenna-probe ir-pictures signoff
 
 # Each stage reruns when its database or its own scripts change. A change of flow/backend.mk alone
 # reruns nothing: restart the stage it concerns with 'make backend-do-STEP' (ORFS step names, such
@@ -53,7 +52,8 @@ $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(wildcard flow/scr
 	$(BACKEND_ORFS) do-4_1_cts do-4_cts
 
 # Global routing by a script of our own; detailed routing then goes on in the stock flow
-$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/scripts/route_global.tcl flow/scripts/wire_rc.tcl
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb flow/scripts/route_global.tcl flow/scripts/wire_rc.tcl \
+	flow/antenna_sram_pins.txt
 	$(BACKEND_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_global.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb
@@ -65,88 +65,44 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/5_route.odb
 # Sign-off's own extraction of a database, for an ECO round on it: a copy of the sign-off
 # configuration pointed at that database, run for its parasitics alone. The stock final report
 # extracts nominal wires, and sign-off then read 0.7 ns more setup miss (run 10).
-# $(1): the folder of the copy, $(2): the results folder it points at, $(3): the database it needs
-FINAL_RESULTS = build/lathe_rcu/backend/eco_antenna/results
+# $(1): the folder of the copy, $(2): the database it points at
+FINAL_ODB = build/lathe_rcu/backend/eco_2/results/6_final.odb
 define signoff_parasitics
-$(1)/parasitics.done: $(3) $(SIGNOFF_CONFIG)
+$(1)/parasitics.done: $(2) $(SIGNOFF_CONFIG)
 	mkdir -p $(1)
-	sed -e 's#$(FINAL_RESULTS)/#$(2)/#' $(SIGNOFF_CONFIG) > $(1)/lathe_rcu_$(notdir $(1)).toml
+	sed -e 's#$(FINAL_ODB)#$(2)#' $(SIGNOFF_CONFIG) > $(1)/lathe_rcu_$(notdir $(1)).toml
 	signoff run $(1)/lathe_rcu_$(notdir $(1)).toml --only parasitics -j $(BACKEND_THREADS) --out $(1)/run
 	touch $$@
 endef
 
-# An ECO round writes the fill stage of a variant of its own, which is then finished and streamed.
-# $(1): the round's folder, $(2): the results folder it starts from, $(3): the folder of sign-off's
-# parasitics of that database, $(4): the router's marker report of that database
+# An ECO round writes the fill stage of a variant of its own, which the next round or the final
+# report reads. $(1): the round's folder, $(2): the database it starts from, $(3): the folder of
+# sign-off's parasitics of that database, $(4): the router's marker report of that database
 ECO_OPTIONS = ECO_HOLD_MARGIN=0.05 ECO_SETUP_MARGIN=0.15 ECO_WEAK_DRIVER_CAP=0.06 ECO_WEAK_DRIVER_SLACK=0.5 \
-	ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20
+	ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_ELECTRICAL_MARGIN=10 ECO_ELECTRICAL_SCREEN=0.15 ECO_ELECTRICAL_FAR=100
 define eco_round
-$(1)/results/6_final.gds: $(3)/parasitics.done flow/scripts/eco.tcl
+$(1)/results/6_1_fill.odb: $(3)/parasitics.done flow/scripts/eco.tcl
 	mkdir -p $(1)/results
 	$(call orfs_in,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_INPUT=$(2)/6_final.odb ECO_INPUT_SDC=$(2)/6_final.sdc ECO_SPEF_DIR=$(3)/run/parasitics \
+	  ECO_INPUT=$(2) ECO_INPUT_SDC=$(basename $(2)).sdc ECO_SPEF_DIR=$(3)/run/parasitics \
 	  ECO_DRC_REPORT=$(4) $(ECO_OPTIONS)
-	$(call orfs_in,$(1)) do-6_report do-gds
 endef
 
-# Two rounds of eco.tcl, then the electrical stage and a last round of eco.tcl. The first round's reroute of 2,707 nets left
-# hold misses at the slow corner (run 12), so a second round repairs again on sign-off's extraction
-# of the first round's result.
+# Two rounds of eco.tcl on sign-off's extraction of the database before each: the first mends the
+# routed block, the second what the first round's reroute moved. A round with nothing to mend
+# writes its database unchanged. Only the last round gets the final report and the GDS.
 ROUTED_SIGNOFF = $(BACKEND_WORK)/signoff_routed
 ECO1_WORK = $(BACKEND_WORK)/eco
 ECO1_SIGNOFF = $(BACKEND_WORK)/signoff_eco
-$(eval $(call signoff_parasitics,$(ROUTED_SIGNOFF),build/lathe_rcu/backend/results,$(BACKEND_RESULTS)/6_final.gds))
-$(eval $(call eco_round,$(ECO1_WORK),$(BACKEND_RESULTS),$(ROUTED_SIGNOFF),$(BACKEND_WORK)/reports/5_route_drc.rpt))
-$(eval $(call signoff_parasitics,$(ECO1_SIGNOFF),build/lathe_rcu/backend/eco/results,$(ECO1_WORK)/results/6_final.gds))
-ECO2_WORK = $(BACKEND_WORK)/eco_2
-ECO2_SIGNOFF = $(BACKEND_WORK)/signoff_eco_2
-$(eval $(call eco_round,$(ECO2_WORK),$(ECO1_WORK)/results,$(ECO1_SIGNOFF),$(ECO1_WORK)/reports/6_0_eco_drc.rpt))
-$(eval $(call signoff_parasitics,$(ECO2_SIGNOFF),build/lathe_rcu/backend/eco_2/results,$(ECO2_WORK)/results/6_final.gds))
+$(eval $(call signoff_parasitics,$(ROUTED_SIGNOFF),build/lathe_rcu/backend/results/5_route.odb))
+$(eval $(call eco_round,$(ECO1_WORK),$(BACKEND_RESULTS)/5_route.odb,$(ROUTED_SIGNOFF),$(BACKEND_WORK)/reports/5_route_drc.rpt))
+$(eval $(call signoff_parasitics,$(ECO1_SIGNOFF),build/lathe_rcu/backend/eco/results/6_1_fill.odb))
+$(eval $(call eco_round,$(FINAL_WORK),$(ECO1_WORK)/results/6_1_fill.odb,$(ECO1_SIGNOFF),$(ECO1_WORK)/reports/6_0_eco_drc.rpt))
 
-# Then the electrical stage on sign-off's extraction of the second round's result: repair_design
-# sees no wire parasitics on a routed database, and two SRAM address inputs and five register
-# outputs were still over their limits after the second round (run 12)
-ELECTRICAL_WORK = $(BACKEND_WORK)/eco_electrical
-ELECTRICAL_SIGNOFF = $(BACKEND_WORK)/signoff_eco_electrical
-$(ELECTRICAL_WORK)/results/6_final.gds: $(ECO2_SIGNOFF)/parasitics.done flow/scripts/eco_electrical.tcl
-	mkdir -p $(ELECTRICAL_WORK)/results
-	$(call orfs_in,$(ELECTRICAL_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_electrical.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_INPUT=$(ECO2_WORK)/results/6_final.odb ECO_INPUT_SDC=$(ECO2_WORK)/results/6_final.sdc \
-	  ECO_SPEF_DIR=$(ECO2_SIGNOFF)/run/parasitics ECO_ELECTRICAL_MARGIN=10 ECO_ELECTRICAL_SCREEN=0.15 \
-	  ECO_ELECTRICAL_FAR=100
-	$(call orfs_in,$(ELECTRICAL_WORK)) do-6_report do-gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report do-gds
 
-# Last, a third round of eco.tcl on sign-off's extraction of the electrical stage's result: the
-# stage's splits left one scan input 11.6 ps short of hold at the fast corner (run 12)
-$(eval $(call signoff_parasitics,$(ELECTRICAL_SIGNOFF),build/lathe_rcu/backend/eco_electrical/results,$(ELECTRICAL_WORK)/results/6_final.gds))
-$(eval $(call eco_round,$(ECO_WORK),$(ELECTRICAL_WORK)/results,$(ELECTRICAL_SIGNOFF),$(ELECTRICAL_WORK)/reports/6_0_eco_drc.rpt))
-
-# Then antenna diodes on the SRAM input nets that the kit's antenna deck, in the stricter form that
-# counts no driver joined only above the layer, finds over the ratio of 200 in the third round's GDS.
-# The list is written by 'make antenna-probe'; the stage reroutes only what it moves.
-$(FINAL_WORK)/results/6_final.gds: $(ECO_WORK)/results/6_final.gds flow/scripts/eco_antenna.tcl flow/antenna_sram_pins.txt
-	mkdir -p $(FINAL_WORK)/results
-	$(call orfs_in,$(FINAL_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_antenna.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_INPUT=$(ECO_WORK)/results/6_final.odb ECO_INPUT_SDC=$(ECO_WORK)/results/6_final.sdc \
-	  ECO_ANTENNA_PINS=$(CURDIR)/flow/antenna_sram_pins.txt
-	$(call orfs_in,$(FINAL_WORK)) do-6_report do-gds
-
-# Hand-off views of the final database: GDS, LEF, Liberty at each corner in a session of its own,
-# netlist, SPEF and the functional SDC
-# The timing views are written without set_driving_cell, because write_timing_model adds the
-# driver's delay at clk_core to every arc and so makes the clock-to-output times look later than they are
-views: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(VIEWS_DIR)
-	sed '/^set_driving_cell/d' flow/constraints/lathe_rcu_func.sdc > $(VIEWS_DIR)/lathe_rcu_model.sdc
-	for corner in slow typ fast; do \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/lathe_rcu_model.sdc || exit 1; \
-	done
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/lathe_rcu.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/lathe_rcu.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/lathe_rcu.spef
-	cp flow/constraints/lathe_rcu_func.sdc $(VIEWS_DIR)/lathe_rcu.sdc
-	ls -l $(VIEWS_DIR)
+include flow/views.mk
 
 # Clock lead of the SRAM clock pins on the registers' mean, on the final database with sign-off's
 # extraction at the slow and fast corners
@@ -179,10 +135,27 @@ ir-pictures:
 	tclsh flow/scripts/views_ir_picture.tcl $(SIGNOFF_OUT)/ir/VDD.voltage.csv 1.2 Metal1 runs/lathe_rcu_ir_vdd.png
 	tclsh flow/scripts/views_ir_picture.tcl $(SIGNOFF_OUT)/ir/VSS.voltage.csv 0.0 Metal1 runs/lathe_rcu_ir_vss.png
 
+# The strict antenna probe runs beside sign-off, since it takes about as long on one thread. The
+# checks are called through CHECKS_MAKE, because make runs a line that names MAKE even under -n,
+# and 'make -n signoff' would then start the whole sign-off run.
+CHECKS_MAKE = $(MAKE)
 signoff: $(ECO_RESULTS)/6_final.gds
 	status=0; \
+	mkdir -p $(ANTENNA_OUT); \
+	scripts/antenna_probe.sh $(ANTENNA_GDS) $(ANTENNA_ODB) $(ANTENNA_OUT) > $(ANTENNA_OUT).log 2>&1 & probe=$$!; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory -k -f scripts/checks.mk check-four-state check-scan check-bist-netlist check-current-density \
+	wait $$probe || status=1; \
+	cat $(ANTENNA_OUT).log; \
+	$(CHECKS_MAKE) --no-print-directory -k -f scripts/checks.mk check-four-state check-scan check-bist-netlist check-current-density \
 	  check-own-faults SCAN_NETLIST=$(SIGNOFF_OUT)/layout/final.v BIST_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
 	  SIGNOFF_RUN=$(SIGNOFF_OUT) || status=1; \
+	$(CHECKS_MAKE) --no-print-directory scan-enable sram-clock || status=1; \
 	exit $$status
+
+# scan_en slack and insertion delay in shift, on the final database with sign-off's extraction
+scan-enable: $(ECO_RESULTS)/6_final.gds
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_scan_enable.tcl RUN_LOG_NAME_STEM=scan_enable_$${corner%%_*} \
+	    CORNERS=$${corner%%_*} REPORT_ODB=$(ECO_RESULTS)/6_final.odb REPORT_SDC=$(CURDIR)/flow/constraints/lathe_rcu_shift.sdc \
+	    REPORT_SPEF=$(CURDIR)/$(SIGNOFF_OUT)/parasitics/$$corner.spef || exit 1; \
+	done

@@ -15,8 +15,8 @@ DESIGN_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
 export SDC_FILE = $(CONSTRAINTS_DIR)/lathe_rcu_flow.sdc
 
-# Threads
-export NUM_CORES = 8
+# Threads, the same in every stage and in the back end (BACKEND_THREADS)
+export NUM_CORES = 12
 
 # Macros and corners
 SRAMS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist

@@ -34,5 +34,5 @@ sort -k3 -g -r "$out/markers.txt" | head -5 | sed 's/^/antenna probe: gate at /'
 ANTENNA_SOURCE=$(basename "$(dirname "$(dirname "$gds")")")/$(basename "$gds") ANTENNA_ODB=$odb \
   ANTENNA_GATE_PINS=$out/gate_pins.txt ANTENNA_PINS_OUT=$out/antenna_sram_pins.txt \
   openroad -no_init -exit "$(dirname "$0")/../flow/scripts/antenna_pins.tcl"
-echo "antenna probe: pins for the antenna ECO stage in $out/antenna_sram_pins.txt"
+echo "antenna probe: SRAM pins for flow/antenna_sram_pins.txt in $out/antenna_sram_pins.txt"
 exit 1

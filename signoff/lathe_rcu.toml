@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/lathe_rcu/results/1_2_yosys.v"
-odb = "build/lathe_rcu/backend/eco_antenna/results/6_final.odb"
-gds = "build/lathe_rcu/backend/eco_antenna/results/6_final.gds"
+odb = "build/lathe_rcu/backend/eco_2/results/6_final.odb"
+gds = "build/lathe_rcu/backend/eco_2/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -40,6 +40,14 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# The power check counts each SRAM access at the square of its rate. The macros' Liberty charges an
+# access under MEN and WEN (or REN) together, OpenSTA weights that by the product of the two pins'
+# duties, and the wrappers drive each pair from one signal. These values add the part left out, as
+# the mean over each macro's instances at the peak workload (scripts/power_sram_access.py on run 12's
+# sign-off run, 18.55 mW in all).
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 2.07
+macro_mw.RM_IHPSG13_2P_512x16_c2_bm_bist = 0.99
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.01
 
 # Scan is added by the flow
 [[inserted]]

@@ -29,8 +29,8 @@ set_timing_derate -late 1.05 -net_delay
 # Mode
 # Test mode bypasses the reset synchronizers so that the tester drives every reset directly
 set_case_analysis 1 [get_ports test_mode]
-# Scan shift selects the scan inputs of every flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that its tree to the scan and clock-gate test enables is timed against its
+# port budget, together with the capture paths of the same 20 ns period
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -84,6 +84,10 @@ set_input_delay {*}$core_clock -max 8.0 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 8.0 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+# scan_en also reaches the clk_ring flops of chain 15, so it is timed against the ring clock as well,
+# which keeps a hold check on those paths that the false path between the clocks would drop
+set_input_delay {*}$ring_clock -max 8.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -min 0.0 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_clock -max 8.0 [get_ports {scan_in[15]}]
 set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[15]}]
 set_output_delay {*}$ring_clock -max 8.0 [get_ports {scan_out[15]}]

@@ -46,10 +46,10 @@ dict for {gate count} $found {
   }
 }
 
-# Write the list for the antenna ECO stage
+# Write the list for the diodes placed before global routing
 set pins [lsort -unique $pins]
 set out [open $::env(ANTENNA_PINS_OUT) w]
-puts $out "# SRAM pins whose nets get an antenna diode in the antenna ECO stage (flow/scripts/eco_antenna.tcl)"
+puts $out "# SRAM pins whose nets get an antenna diode before global routing (flow/scripts/route_global.tcl)"
 puts $out "# Written by 'make antenna-probe' (scripts/antenna_probe.sh) from $::env(ANTENNA_SOURCE)"
 foreach pin $pins {
   puts $out $pin

@@ -6,10 +6,6 @@ read_db $::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_INPUT_SDC)
 
-# Keep scan_en out of the setup repair. Every sign-off mode holds it by case analysis, and the flow's
-# constraints leave it free only to size its tree and to time the shift paths; run 11's repair after
-# the tree spent itself on scan_en paths to clk_ring registers, which no mode times.
-set_false_path -setup -from [get_ports scan_en]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -53,6 +49,64 @@ if {[file exists $::env(ECO_DRC_REPORT)]} {
   close $file
 }
 puts "ECO: $router_markers router markers in [file tail $::env(ECO_DRC_REPORT)]"
+
+# Judge the long nets on the extracted wires. repair_design sees no wire parasitics on a routed
+# database (EST-0027, wire load models), so a long net with few loads passes it: after run 12's
+# second round two SRAM address inputs were over their 0.595 ns slew limit behind a buffer that also
+# drove a load 570 um away, and five register outputs drove over 300 fF. Where a driver's load or a
+# load's slew comes within ECO_ELECTRICAL_MARGIN of its limit, the loads far from the driver move
+# behind a new sg13g2_buf_4 below, before the hold repair, which then sees the near loads on their
+# short net.
+proc net_checks {net corner} {
+  sta::redirect_string_begin
+  report_check_types -scenes $corner -max_slew -max_capacitance -verbose -net $net -digits 4
+  set text [sta::redirect_string_end]
+  set result [dict create]
+  foreach {kind figure} {slew slew capacitance capacitance} {
+    if {[regexp "max $kind\\s+(\[-0-9.e\]+)\\s+$figure\\s+(\[-0-9.e\]+)" $text -> limit value]} {
+      dict set result $kind [list $limit $value]
+    }
+  }
+  return $result
+}
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {$::env(ECO_ELECTRICAL_MARGIN) / 100.0}]
+set screen [expr {1e-12 * $::env(ECO_ELECTRICAL_SCREEN)}]
+set candidates 0
+set flagged {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      break
+    }
+  }
+  if {$driver eq ""} continue
+  set sta_net [get_nets -of_objects [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+  if {[$sta_net capacitance [sta::find_scene slow] max] < $screen} continue
+  incr candidates
+  foreach corner {slow fast} {
+    set checks [net_checks $sta_net $corner]
+    if {![dict size $checks]} {
+      error "ECO: no slew or capacitance check read for [$net getName] at $corner"
+    }
+    set over 0
+    dict for {kind pair} $checks {
+      lassign $pair limit value
+      if {$value > (1.0 - $margin) * $limit} {
+        set over 1
+        puts [format "ECO electrical: %s %s %s %.4g against %.4g" [$net getName] $corner $kind $value $limit]
+      }
+    }
+    if {$over} {
+      lappend flagged $net
+      break
+    }
+  }
+}
+puts "ECO electrical: $candidates nets over [expr {1e12 * $screen}] pF read, [llength $flagged] within [expr {100 * $margin}]% of a limit"
 
 # Remember every cell's master and place, to find what the repair touched
 set before [dict create]
@@ -146,31 +200,66 @@ dict for {strap spans} $gaps {
 puts "ECO: [dict size $gaps] supply straps cut at $cuts via pads of the other supply"
 
 
-# Give each SRAM's last clock buffer more drive, since with sg13g2_buf_4 the clock pins of
-# u_log1h came to 0.497 ns of slew at the typical corner, over that corner's pin limit of 0.476 ns
-set swapped 0
-set stronger [[ord::get_db] findMaster sg13g2_buf_8]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set net [[$inst findITerm A_CLK] getNet]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "sg13g2_buf_4"} {
-      $driver swapMaster $stronger
-      incr swapped
-    }
-  }
-}
-puts "ECO: $swapped SRAM clock buffers swapped to sg13g2_buf_8"
-set sram_clock_swap [expr {$swapped > 0}]
-
 # Repair slew and capacitance on the extracted wires, then hold, then setup, where any of them misses.
 # The setup misses that no sizing can reach (an SRAM's access time) are left to the report.
 set repaired 0
-if {$hold_worst < 0 || $setup_worst < 0 || $sram_clock_swap} {
+if {$hold_worst < 0 || $setup_worst < 0 || [llength $flagged]} {
   remove_fillers
   global_route -start_incremental
+
+  # Split each flagged net: the loads over ECO_ELECTRICAL_FAR from the driver move behind a new
+  # buffer, at the driver, among the far loads where one is an SRAM pin, or half way where no load is near
+  set far [expr {round($::env(ECO_ELECTRICAL_FAR) * $dbu)}]
+  set split 0
+  foreach net $flagged {
+    set near {}
+    set distant {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x0 y0
+      }
+    }
+    set sx 0
+    set sy 0
+    set macro_load 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {abs($x - $x0) + abs($y - $y0) > $far} {
+        lappend distant $pin
+        incr sx $x
+        incr sy $y
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          set macro_load 1
+        }
+      } else {
+        lappend near $pin
+      }
+    }
+    if {![llength $distant]} {
+      puts "ECO electrical: [$net getName] has no load over $::env(ECO_ELECTRICAL_FAR) um from its driver, left to repair_design"
+      continue
+    }
+    if {$macro_load} {
+      # An SRAM pin's slew limit is a quarter of a cell's: drive it from close by
+      set bx [expr {$sx / [llength $distant]}]
+      set by [expr {$sy / [llength $distant]}]
+    } elseif {[llength $near]} {
+      set bx $x0
+      set by $y0
+    } else {
+      set bx [expr {($x0 + $sx / [llength $distant]) / 2}]
+      set by [expr {($y0 + $sy / [llength $distant]) / 2}]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $distant \
+      -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
+      -buffer_name eco_split_$split -net_name eco_split_net_$split
+    puts "ECO electrical: [$net getName], [llength $distant] far loads behind eco_split_$split, [llength $near] near loads left"
+    incr split
+  }
+  puts "ECO electrical: $split nets split"
+
   # Repair with a margin under Liberty's slew and capacitance limits, since the nets that the repair
   # touches are routed again and come back longer than their estimate. Run 12's routed database had
   # 44 pins over the slew limit and 24 over the capacitance limit at the slow corner.

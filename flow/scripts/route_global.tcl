@@ -29,6 +29,69 @@ foreach net [$block getNets] {
 }
 puts "Global route: non-default rule taken off $ruled nets"
 
+# Give each SRAM's last clock buffer more drive, since with sg13g2_buf_4 the clock pins of
+# u_log1h came to 0.497 ns of slew at the typical corner, over that corner's pin limit of 0.476 ns
+# (run 12, where an ECO round made this swap)
+set stronger [[ord::get_db] findMaster sg13g2_buf_8]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm A_CLK] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "sg13g2_buf_4"} {
+      $driver swapMaster $stronger
+      incr swapped
+    }
+  }
+}
+puts "Global route: $swapped SRAM clock buffers swapped to sg13g2_buf_8"
+
+# Put one diode on the net of each listed SRAM input pin, in front of the pin and beyond the macro
+# halo. OpenROAD's check_antennas leaves out the metal that the SRAM's LEF gives inside each pin, so
+# the router's own antenna repair passes these nets while the gates behind the pins are over the
+# ratio (run 12). The list comes from the kit's antenna deck in its stricter form (make antenna-probe).
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set halo [expr {round(22.0 * $dbu)}]
+set file [open $::env(ANTENNA_SRAM_PINS)]
+set diodes 0
+set protected {}
+foreach line [split [read $file] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "Global route: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "Global route: no net at $inst_name/$pin_name"
+  }
+  set net [$iterm getNet]
+  if {[lsearch -exact $protected $net] >= 0} continue
+  lappend protected $net
+  set pin_box [$iterm getBBox]
+  set macro_box [$inst getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+    set y [expr {[$macro_box yMin] - $halo - round(3.78 * $dbu)}]
+  } else {
+    set y [expr {[$macro_box yMax] + $halo}]
+  }
+  set diode [odb::dbInst_create $block $diode_master sram_antenna_$diodes]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+close $file
+puts "Global route: $diodes diodes at SRAM input pins from [file tail $::env(ANTENNA_SRAM_PINS)]"
+global_connect
+detailed_placement
+
 pin_access
 global_route -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
@@ -45,23 +108,34 @@ if {[ord::openroad_gui_compiled]} {
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_SCRIPTS)/wire_rc.tcl
-
-# Keep scan_en out of the setup repair. Every sign-off mode holds it by case analysis; the flow's
-# constraints leave it free to size its tree and to time the shift paths.
-set_false_path -setup -from [get_ports scan_en]
-estimate_parasitics -global_routing
 set ::env(SLEW_MARGIN) $::env(REPAIR_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(REPAIR_CAP_MARGIN)
-repair_design_helper
-estimate_parasitics -global_routing
 set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
-repair_timing_helper
-detailed_placement
-global_route -congestion_iterations 15 -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt
+set ::env(HOLD_SLACK_MARGIN) $::env(REPAIR_HOLD_MARGIN)
 
-# Repair antennas with a margin on the ratio, since later repairs and ECOs lengthen some nets again
-repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -allow_congestion
+# Repair twice, each time on new global routes. In run 12 a single repair ended before the second
+# route and its antenna diodes, which left 0.13 ns of hold miss at slow and 0.24 ns at fast and pins
+# over the slew and capacitance limits, all mended only after detailed routing.
+foreach pass {1 2} {
+  estimate_parasitics -global_routing
+  repair_design_helper
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  detailed_placement
+  global_route -congestion_iterations 15 -allow_congestion -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired_$pass.rpt
+
+  # Repair antennas with a margin on the ratio, since later repairs and ECOs lengthen some nets again
+  repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -allow_congestion
+
+  # Report the pass on its new routes
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    puts [format "Global route: pass %d, %-4s setup WNS %.3f ns, hold WNS %.3f ns" $pass $corner \
+      [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] max]}] \
+      [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+  }
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
