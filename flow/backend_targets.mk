@@ -65,7 +65,7 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/5_route.odb
 # Sign-off's own extraction of a database, for an ECO round on it: a copy of the sign-off
 # configuration pointed at that database, run for its parasitics alone. The stock final report
 # extracts nominal wires, and sign-off then read 0.7 ns more setup miss (run 10).
-# $(1): the folder of the copy, $(2): the database it points at
+# $(1): the folder of the copy, $(2): the database it points at, an absolute path
 FINAL_ODB = build/lathe_rcu/backend/eco_2/results/6_final.odb
 define signoff_parasitics
 $(1)/parasitics.done: $(2) $(SIGNOFF_CONFIG)
@@ -94,9 +94,9 @@ endef
 ROUTED_SIGNOFF = $(BACKEND_WORK)/signoff_routed
 ECO1_WORK = $(BACKEND_WORK)/eco
 ECO1_SIGNOFF = $(BACKEND_WORK)/signoff_eco
-$(eval $(call signoff_parasitics,$(ROUTED_SIGNOFF),build/lathe_rcu/backend/results/5_route.odb))
+$(eval $(call signoff_parasitics,$(ROUTED_SIGNOFF),$(BACKEND_RESULTS)/5_route.odb))
 $(eval $(call eco_round,$(ECO1_WORK),$(BACKEND_RESULTS)/5_route.odb,$(ROUTED_SIGNOFF),$(BACKEND_WORK)/reports/5_route_drc.rpt))
-$(eval $(call signoff_parasitics,$(ECO1_SIGNOFF),build/lathe_rcu/backend/eco/results/6_1_fill.odb))
+$(eval $(call signoff_parasitics,$(ECO1_SIGNOFF),$(ECO1_WORK)/results/6_1_fill.odb))
 $(eval $(call eco_round,$(FINAL_WORK),$(ECO1_WORK)/results/6_1_fill.odb,$(ECO1_SIGNOFF),$(ECO1_WORK)/reports/6_0_eco_drc.rpt))
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
