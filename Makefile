@@ -88,6 +88,7 @@ clean-flow:
 
 include scripts/checks.mk
 include flow/backend_targets.mk
+include flow/integration.mk
 
 # Test command of the README and of CI: sources, bench, mutants and coverage,
 # then the flow through global placement and its constraint, tap and floorplan checks

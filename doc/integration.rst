@@ -1,0 +1,773 @@
+Lathe-RCU integration
+=====================
+
+Lathe-RCU (``lathe_rcu``) is a flat hard block in IHP SG13G2 that runs at
+120 MHz. It holds 29,398 logic cells, 11,263 scan flops and 11 two-port
+SRAMs. You place it as one macro from its views and connect its signal pins
+on the south edge and its ten supply taps on the north edge. The ports,
+frame formats and ring registers are given in "Lathe-RCU interface", and the
+budgets behind the constraints in "Lathe-RCU specification".
+
+The figures below come from the release database of run 12 after its antenna
+stage, with sign-off's extraction of that database. Each table names the run
+that made its figures, and a row marked "not yet measured" is waiting for the
+run that it names.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Area
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - Die
+     - 0, 0
+     - 2,830.56, 1,769.04
+     - 2,830.56 x 1,769.04 (5.007 mm2)
+   * - Core
+     - 15.36, 15.12
+     - 2,815.20, 1,753.92
+     - 2,799.84 x 1,738.80 (4.868 mm2)
+
+The outline is fixed at RTL freeze and is the same in every later run. The
+views are drawn for placement in R0. The pin order and the tap positions both
+assume it, and a mirrored block would put the VDD taps where the chip expects
+VSS.
+
+The abstract LEF obstructs Metal1 to TopMetal1 from x = 0.82 um to
+2,815.20 um over the full height. The strips from 0 to 0.82 um and from
+2,815.20 um to the east edge hold no shape in any layer of the database, and
+the LEF leaves them open. Nothing is obstructed on TopMetal2.
+
+Signal pins
+-----------
+
+All 529 signal pins lie on the south edge in the order of "Lathe-RCU
+interface", section "Ports", from west to east, and every bus runs from bit 0
+in the west. Each pin is a Metal2 rectangle 0.2 um wide and 1.0 um deep at
+the die edge (y = 0 to 1 um), on the Metal2 track grid. Neighbouring pins of
+a group are 4.80 um or 5.28 um apart, and groups are about 25 um apart. The
+table gives the pin centres from the abstract LEF, which match the database.
+
+.. list-table:: Signal pins of run 12, antenna stage
+   :header-rows: 1
+   :widths: 26 8 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Centre x (um), bit 0 to the highest bit
+   * - ``clk_ring``
+     - in
+     - 1
+     - 17.76
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - 23.04
+   * - ``ring_in``
+     - in
+     - 1
+     - 27.84
+   * - ``ring_shift``
+     - in
+     - 1
+     - 33.12
+   * - ``ring_capture``
+     - in
+     - 1
+     - 37.92
+   * - ``ring_update``
+     - in
+     - 1
+     - 43.20
+   * - ``ring_out``
+     - out
+     - 1
+     - 48.00
+   * - ``ing_valid``
+     - in
+     - 1
+     - 72.96
+   * - ``ing_ready``
+     - out
+     - 1
+     - 78.24
+   * - ``ing_data``
+     - in
+     - 128
+     - 83.04 to 721.44
+   * - ``clk_core``
+     - in
+     - 1
+     - 746.88
+   * - ``rst_core_n``
+     - in
+     - 1
+     - 751.68
+   * - ``stim_valid``
+     - out
+     - 1
+     - 777.12
+   * - ``stim_data``
+     - out
+     - 16
+     - 781.92 to 857.28
+   * - ``resp_data``
+     - in
+     - 256
+     - 882.24 to 2,164.32
+   * - ``flag_valid``
+     - out
+     - 1
+     - 2,189.28
+   * - ``flag_fail``
+     - out
+     - 16
+     - 2,194.56 to 2,269.92
+   * - ``egr_valid``
+     - out
+     - 1
+     - 2,294.88
+   * - ``egr_ready``
+     - in
+     - 1
+     - 2,300.16
+   * - ``egr_data``
+     - out
+     - 64
+     - 2,304.96 to 2,621.76
+   * - ``test_mode``
+     - in
+     - 1
+     - 2,646.72
+   * - ``scan_en``
+     - in
+     - 1
+     - 2,652.00
+   * - ``scan_in``
+     - in
+     - 16
+     - 2,656.80 to 2,732.16
+   * - ``scan_out``
+     - out
+     - 16
+     - 2,737.44 to 2,812.80
+
+The block was timed with an ``sg13g2_buf_4`` driving every input and 20 fF on
+every output. A weaker driver or a heavier load eats into the port budgets
+below, which your timing with the Liberty views will show.
+
+Supply taps
+-----------
+
+The supply nets are ``VDD`` and ``VSS``, and the SRAMs' array and periphery
+supplies are both on ``VDD`` inside the block. Supply enters only at ten
+TopMetal1 pins on the north edge, five a rail, each 20 um wide and 5 um deep
+(y = 1,764.04 um to 1,769.04 um). These are the block's only supply pins.
+
+.. list-table:: Supply taps of run 12, antenna stage
+   :header-rows: 1
+   :widths: 12 22 33 33
+
+   * - Rail
+     - Share of the die width
+     - Centre x (um)
+     - Pin x from, to (um)
+   * - ``VDD``
+     - 5%
+     - 141.53
+     - 131.53, 151.53
+   * - ``VSS``
+     - 15%
+     - 424.585
+     - 414.585, 434.585
+   * - ``VDD``
+     - 25%
+     - 707.64
+     - 697.64, 717.64
+   * - ``VSS``
+     - 35%
+     - 990.695
+     - 980.695, 1,000.695
+   * - ``VDD``
+     - 45%
+     - 1,273.75
+     - 1,263.75, 1,283.75
+   * - ``VSS``
+     - 55%
+     - 1,556.81
+     - 1,546.81, 1,566.81
+   * - ``VDD``
+     - 65%
+     - 1,839.865
+     - 1,829.865, 1,849.865
+   * - ``VSS``
+     - 75%
+     - 2,122.92
+     - 2,112.92, 2,132.92
+   * - ``VDD``
+     - 85%
+     - 2,405.975
+     - 2,395.975, 2,415.975
+   * - ``VSS``
+     - 95%
+     - 2,689.03
+     - 2,679.03, 2,699.03
+
+Below each tap a TopMetal1 trunk runs south across the whole core. It is
+built as two 20 um stripes 3 um apart, the first centred on the tap, because
+TopMetal1 wider than 30 um needs a slit (Slt.c.TM1). The block uses Metal1 to
+TopMetal1 and leaves TopMetal2 to the chip, so you can run your straps and
+signals on TopMetal2 anywhere over the block.
+
+Your grid must meet every one of the ten taps. You can end a TopMetal1 strap
+of your own on the north edge, 20 um wide and centred on the tap so that it
+continues the block's first stripe, or you can drop a TopVia2 array from a
+TopMetal2 strap onto the 20 um by 5 um pin. The LEF obstructs TopMetal1
+everywhere else over the block, and the drop below was computed with the
+block fed at these ten points and nowhere else. A strap of yours wider than
+30 um on TopMetal1 needs the same slit as the block's trunks.
+
+The current a rail follows from the power at the 1.2 V supply. The
+specification's limits apply at 1.25 times the peak power.
+
+.. list-table:: Supply current a rail
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Power at the peak workload
+     - Peak (mA)
+     - 1.25 times (mA)
+     - Run
+   * - 73.3 mW, sign-off's power
+     - 61.1
+     - 76.4
+     - run 12, antenna stage
+   * - 91.9 mW, with the SRAM access power that sign-off's power leaves out
+     - 76.6
+     - 95.7
+     - estimate from run 12, antenna stage
+
+Spread evenly over five taps, a rail's current is a fifth of these figures.
+How it divides between the taps was not measured.
+
+Static drop
+-----------
+
+The specification's limit is 2% of the supply a rail at 1.25 times the peak
+power, which is 1.6% (19.2 mV) at peak power since static drop scales with
+current. The limit holds for the whole path from the chip's supply to the
+cells. The drops of the chip's grid and of the block's add, so the limit is
+shared out between the two levels. The block's own drop was measured with
+every tap held at the ideal supply, which leaves you the rest.
+
+.. list-table:: Static drop budget
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - ``VDD``
+     - ``VSS``
+     - Run
+   * - Drop inside the block at the peak workload (73.3 mW), taps ideal
+     - 1.03% (12.3 mV)
+     - 1.09% (13.1 mV)
+     - run 12, antenna stage
+   * - Limit at peak power
+     - 1.6% (19.2 mV)
+     - 1.6% (19.2 mV)
+     - specification
+   * - Left for the chip's grid up to the taps, at peak power
+     - 0.57% (6.9 mV)
+     - 0.51% (6.1 mV)
+     - run 12, antenna stage
+   * - Left for the chip's grid up to the taps, at 1.25 times peak power
+     - 0.71% (8.6 mV)
+     - 0.64% (7.6 mV)
+     - run 12, antenna stage
+   * - Drop inside the block at 91.9 mW, scaled with the power
+     - 1.29% (15.4 mV)
+     - 1.37% (16.4 mV)
+     - estimate from run 12, antenna stage
+   * - Left for the chip's grid up to the taps, at peak power, on that
+       estimate
+     - 0.31% (3.8 mV)
+     - 0.23% (2.8 mV)
+     - estimate from run 12, antenna stage
+
+Your share is the drop to the worst tap of each rail, counted with the
+block's current and with whatever else your grid carries through the same
+straps. The block's figure assumes that all five taps of a rail sit at one
+voltage. Taps that differ shift current between the trunks, so keep the taps
+of a rail close to each other as well as within the share.
+
+The power is sign-off's for the peak workload of the testbench, at the typical
+corner. Sign-off's power counts an SRAM access under the Liberty condition of
+the port's enables as if those pins switched independently, while the SRAM
+wrappers tie them together. It therefore counts about half the SRAM access
+power (16.7 mW of an estimated 35.2 mW), as the record "Peak-workload IR and
+current density" shows. The estimate rows scale the measured drop by the
+corrected power, and no sign-off run has confirmed them. Until one does, plan
+your grid for the smaller share. Note also that the drop inside the SRAMs is
+not part of the block's figure, because the SRAMs enter the grid analysis as
+their abstracts.
+
+Clocks
+------
+
+``clk_core`` (120 MHz) and ``clk_ring`` (20 MHz, asynchronous to
+``clk_core``) each have a tree of their own inside the block, from the pin to
+every register. The port budgets of the specification count from the mean
+clock arrival at the block's registers, and the constraints reference every
+port delay to that mean. Only the skew of the port register from the mean is
+charged to the port, and the registers on port paths lie within 0.431 ns of
+the mean (run 12, antenna stage).
+
+Your clock tree must therefore reach the block's clock pin ahead of your own
+registers by the block's mean insertion delay, so that the block's registers
+see the edge together with the registers that talk to them. Give your clock
+tree tool the mean in the table as the insertion delay of the block's clock
+pin. A difference between your registers' clock and the block's mean counts
+against your side of the port budgets.
+
+.. list-table:: Clock insertion delay from the pin, run 12, antenna stage
+   :header-rows: 1
+   :widths: 16 9 8 8 8 8 9 20 14
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+     - Spread (ns)
+     - Driver and pin wire (ns)
+     - Pin load (pF)
+   * - ``clk_core``
+     - slow
+     - 10,815
+     - 2.434
+     - 2.714
+     - 3.245
+     - 0.811
+     - 0.267 to 0.339
+     - 0.257
+   * - ``clk_core``
+     - typical
+     - 10,815
+     - 1.542
+     - 1.721
+     - 2.142
+     - 0.600
+     - 0.149 to 0.214
+     - 0.235
+   * - ``clk_core``
+     - fast
+     - 10,815
+     - 1.042
+     - 1.170
+     - 1.512
+     - 0.470
+     - 0.084 to 0.143
+     - 0.214
+   * - ``clk_ring``
+     - slow
+     - 448
+     - 1.486
+     - 1.552
+     - 1.670
+     - 0.185
+     - 0.133
+     - 0.097
+   * - ``clk_ring``
+     - typical
+     - 448
+     - 0.959
+     - 1.003
+     - 1.050
+     - 0.091
+     - 0.081
+     - 0.090
+   * - ``clk_ring``
+     - fast
+     - 448
+     - 0.655
+     - 0.683
+     - 0.715
+     - 0.059
+     - 0.051
+     - 0.082
+   * - SRAM clock pins on ``clk_core``
+     - slow
+     - 44
+     - 2.056
+     - 2.455
+     - 2.754
+     - 0.698
+     -
+     -
+   * - SRAM clock pins on ``clk_core``
+     - typical
+     - 44
+     - 1.301
+     - 1.552
+     - 1.762
+     - 0.461
+     -
+     -
+   * - SRAM clock pins on ``clk_core``
+     - fast
+     - 44
+     - 0.889
+     - 1.058
+     - 1.214
+     - 0.325
+     -
+     -
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). Each figure is the arrival of the rising edge at a clock
+pin, midway between the early and late arrivals of the 5% OCV derate, in the
+functional constraints with sign-off's extraction of that corner. The sinks
+of each clock are its registers, including the scan flops behind the clock
+gates but not the gates themselves, and the mean over them is the one that
+the port constraints use. The SRAM clock pins are listed apart. They take
+``clk_core`` earlier than the registers, which serves the hold of the SRAM
+inputs inside the block, and need nothing from you.
+
+Every figure includes the first stage, from the ``sg13g2_buf_4`` that the
+constraints put at the pin, through the pin's wire, to the first clock
+buffers. The driver column gives that stage alone. With your own driver at
+the pin, replace that delay by your driver's delay into the pin's load. The
+``clk_core`` load is large because the pin's wire runs about 1.3 mm to the
+farther of its two first buffers, so place your clock driver at the pin and
+size it for that load.
+
+``make clock-insertion`` measures the table on the final database, one corner
+a session, after ``make signoff`` has written sign-off's extraction, and
+leaves each register's arrival in a table beside its log.
+
+The Liberty views carry the block's own insertion on the clock pins as
+``min_clock_tree_path`` and ``max_clock_tree_path`` and inside every arc, and
+they leave out the input driver. Your timing with those views checks the
+ports. The table above is for building your tree.
+
+.. list-table:: Clock tree paths in the Liberty views of run 12, antenna stage
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Path
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk_core``
+     - min, max
+     - 1.642, 2.769
+     - 1.114, 1.955
+     - 0.823, 1.484
+   * - ``clk_ring``
+     - min, max
+     - 1.268, 1.453
+     - 0.850, 0.942
+     - 0.607, 0.669
+
+Resets and test mode
+--------------------
+
+Each clock domain has an active-low reset. A reset is asserted
+asynchronously and released through two flops of its own clock, so you can
+drive it from any source without synchronizing it. The effect of each reset
+alone is given in "Lathe-RCU interface", section "Resets", and summed up
+here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Port
+     - Use
+   * - ``rst_core_n``
+     - Clears all traffic, the fail log, every counter and BIST result, and
+       invalidates every seed. The ring registers keep their values. Until the
+       release has passed the synchronizer, ``ing_ready``, ``egr_valid``,
+       ``stim_valid`` and ``flag_valid`` are low. After it the core fetches a
+       fresh copy of the ring registers and runs as with ``RUN`` clear until
+       it has the copy.
+   * - ``rst_ring_n``
+     - Returns the ring chain and registers to their reset values and sends
+       them to the core, which then stops at the next pattern boundary because
+       ``RUN`` is clear. The ring takes its first shift, capture or update at
+       the third ``clk_ring`` edge after the release.
+   * - ``test_mode``
+     - Bypasses both reset synchronizers, so that the reset ports act on the
+       flops directly. Tie it low in functional use. It is held constant in
+       every mode of the constraints, so change it only while the clocks are
+       stopped.
+
+After power-up, assert both resets and release them in either order. Wait
+for ``CONFIG_LOADED`` and ``IDLE`` in ``STATUS`` before you start traffic or
+memory BIST.
+
+Scan
+----
+
+Every flop is a scan flop, stitched after placement into 16 chains. A chain
+holds flops of one clock domain only and never ends on the first stage of a
+synchronizer. Each chain begins at a buffer at its ``scan_in`` pin and ends
+at a buffer at its ``scan_out`` pin.
+
+.. list-table:: Scan chains of run 12, antenna stage
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - Pins
+   * - 0 to 14
+     - ``clk_core``
+     - 721
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+   * - 15
+     - ``clk_ring``
+     - 448
+     - ``scan_in[15]``, ``scan_out[15]``
+
+The chains hold all 11,263 flops, so a full load takes 721 shift cycles, or
+14.4 us at the 20 ns shift period. The scan check shifted a pattern through
+all 16 chains of the final netlist and read back every flop (run 12, antenna
+stage).
+
+To shift, set ``test_mode`` and ``scan_en`` high, hold both resets high
+(inactive, since in test mode they act on the flops directly) and run both
+clocks at 20 ns (50 MHz). ``scan_en`` is also the test enable of every clock
+gate, so every gated clock runs while it is high. The chains never cross
+between the clocks, so the two clocks need no phase relation in shift.
+
+``scan_en`` drives 11,463 pins (the scan enables of the flops and the test
+enables of the 200 clock gates). The scan stitch of run 12 built a buffer
+tree for each clock domain under its port buffer, four levels deep for
+``clk_core`` and three for ``clk_ring``. The specification gives every port
+8 ns of the 20 ns shift period, which leaves the tree 20 - 8 - 0.25 =
+11.75 ns inside the block. In run 12's constraints ``scan_en`` is held at 1
+in ``shift`` and at 0 in ``func`` and ``bist``, so sign-off did not time it.
+The flow is being changed so that ``scan_en`` is timed in ``shift`` against
+both clocks, and run 13 will give the figures.
+
+.. list-table:: ``scan_en`` timing
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - Input budget in ``shift``, from the mean clock arrival
+     - 8 ns of 20 ns
+     - constraints
+   * - Timed at sign-off
+     - no, held constant in every mode
+     - run 12, antenna stage
+   * - Setup and hold slack in ``shift``
+     - not yet measured
+     - run 13, to be filled
+   * - Insertion delay from the pin to the scan enables (min, max)
+     - not yet measured
+     - run 13, to be filled
+
+Keep ``scan_en`` low and steady in functional use and during memory BIST.
+
+Memory BIST
+-----------
+
+Memory BIST runs a March C- test of all 11 SRAMs through both ports of each,
+started from the ring. You write ``CONTROL`` with ``BIST_START`` (bit 16)
+set. Note that the write sets the whole register, so give ``RUN``,
+``MASK_DISABLE`` and ``DELAY`` the values you want after the test (normally
+``RUN`` clear). On the command ``ing_ready`` falls, and 32 ``clk_core``
+cycles later the core tests whether it is idle. If it is not, the test is
+refused with ``BIST_REFUSED`` set and traffic resumes untouched. Otherwise the
+test runs with ``ing_ready``, ``egr_valid``, ``stim_valid`` and
+``flag_valid`` low. You poll ``STATUS`` for ``BIST_DONE`` and then read
+``BIST_PASS`` and ``BIST_FAIL``, which has one bit per SRAM. At its end the
+test clears the core as a core reset does, keeping the results and the
+configuration, so you must load the seeds again afterwards. The rules are
+given in "Lathe-RCU interface", section "Memory BIST".
+
+Each SRAM gets ten operations a word on port A and then ten on port B. The
+three groups of SRAMs have a generator each and run at the same time, so the
+longest group sets the run time.
+
+.. list-table:: Memory BIST run time
+   :header-rows: 1
+   :widths: 34 16 22 28
+
+   * - SRAMs
+     - Words
+     - ``clk_core`` cycles
+     - Source
+   * - ``u_stim0``, ``u_stim1``, ``u_exp0``, ``u_exp1``, ``u_inj0``,
+       ``u_inj1``
+     - 512
+     - 10,240
+     - RTL (20 x 512)
+   * - ``u_seed``
+     - 256
+     - 5,120
+     - RTL (20 x 256)
+   * - ``u_log0l``, ``u_log0h``, ``u_log1l``, ``u_log1h``
+     - 512
+     - 10,240
+     - RTL (20 x 512)
+   * - Whole test, ``ing_ready`` low from the command to the end
+     -
+     - 10,278 (85.6 us)
+     - netlist simulation, run 12, antenna stage
+   * - ``BIST_DONE`` read on the ring after the start command
+     -
+     - 10,601
+     - netlist simulation, run 12, antenna stage
+   * - Specified bound
+     -
+     - 40,000
+     - "Lathe-RCU interface"
+
+The whole test is the 32 cycles of the idle test, the 10,240 cycles of the
+longest group and 6 cycles to finish and clear. The later read of
+``BIST_DONE`` adds the ring's handshake and the poll interval of the
+simulation's ring master. All 11 SRAMs passed in that simulation.
+
+Views and modes
+---------------
+
+``make views`` writes the hand-off views of the final database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``lathe_rcu.gds``
+     - Layout, with the SRAM layouts merged in
+   * - ``lathe_rcu.lef``
+     - Abstract: size, pins, taps and the obstruction on Metal1 to TopMetal1
+   * - ``lathe_rcu_slow.lib``, ``lathe_rcu_typ.lib``, ``lathe_rcu_fast.lib``
+     - Timing models, one corner each, from the functional constraints without
+       the input driver and with zero source latency
+   * - ``lathe_rcu.v``
+     - Netlist
+   * - ``lathe_rcu.spef``
+     - Parasitics of the netlist
+   * - ``lathe_rcu_func.sdc``, ``lathe_rcu_shift.sdc``, ``lathe_rcu_bist.sdc``
+     - Constraints, one for each mode, each standing alone
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 22 24 10 10 34
+
+   * - SDC
+     - Clocks
+     - ``test_mode``
+     - ``scan_en``
+     - Use and port budgets
+   * - ``lathe_rcu_func.sdc``
+     - ``clk_core`` 8.333 ns, ``clk_ring`` 50 ns
+     - 0
+     - 0
+     - Pattern traffic. 3.3 ns for responses, stimulus, flags and test ports,
+       4.2 ns for ingress and egress, 22 ns for the ring
+   * - ``lathe_rcu_bist.sdc``
+     - as in ``func``
+     - 0
+     - 0
+     - Memory BIST, with the SRAMs' BIST enable left free. Budgets as in
+       ``func``
+   * - ``lathe_rcu_shift.sdc``
+     - both 20 ns
+     - 1
+     - 1 in run 12, free from run 13
+     - Scan shift. 8 ns for every port
+
+Each SDC gives its port delays from the mean clock arrival of the block, as
+described under Clocks, and bounds the crossings between the two clocks and
+the reset paths with maximum delays. Use the SDC of a mode with the netlist
+and SPEF to time the block alone, or to time across it flat.
+
+The Liberty models are the functional view. They have no arcs for
+``scan_en`` and ``test_mode``, which the functional constraints hold
+constant, and only recovery arcs for the resets. Shift and memory BIST at the
+chip level are therefore timed with the netlist, the SPEF and the SDC of the
+mode.
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 28 16
+
+   * - Limit
+     - Figure
+     - Run
+   * - The Liberty models and the SPEF view are written from the flow's own
+       extraction of the final database, while sign-off and the clock table
+       above use sign-off's extraction of each corner. The figure compares the
+       mean ``clk_core`` insertion at slow without the input driver.
+     - 2.296 ns on the flow's extraction, 2.350 ns on sign-off's
+     - run 12, antenna stage
+   * - The kit ships the SRAMs' fast model at -55 C only, so the fast corner
+       pairs it with the standard cells at -40 C.
+     -
+     - all runs
+   * - The SRAM clock pins do not lead their registers by the planned 0.3 ns,
+       and hold buffers carry the rest of the SRAM input hold. Hold inside the
+       block was signed off with 0.05 ns hold uncertainty and 5% OCV. If your
+       clock needs a larger hold uncertainty, time the block flat with it.
+     - Lead -0.193 to 0.604 ns at slow and -0.073 to 0.277 ns at fast.
+       Worst hold +0.035 ns at fast.
+     - run 12, antenna stage
+   * - DRC at sign-off ran the kit's main decks only. The extra rules were not
+       run on the final layout, because two of their decks had not finished
+       after two hours on run 10. Your chip-level DRC with the extra rules is
+       the first to cover them on this layout.
+     - 0 markers with the main decks
+     - run 12, antenna stage
+   * - Sign-off's antenna check reads the SRAMs as their LEFs and leaves out
+       the metal inside their pins. The project's own stricter probe of the
+       kit's antenna deck, which is not a sign-off check, covers that gap. The
+       abstract LEF carries no antenna figures for its pins, so check the nets
+       that you connect to the block on the merged GDS.
+     - 0 gates over the ratio in the probe, after 16 diodes
+     - run 12, antenna stage
+   * - The power and the static drop rest on the peak workload at the typical
+       corner, with the SRAMs as abstracts in the grid. Sign-off's power
+       counts about half the SRAM access power, as described under Static
+       drop. The clock-pin slew was judged at the typical corner only.
+     - 73.3 mW measured, about 91.9 mW estimated. Clock-pin slew at most
+       104.2 ps.
+     - run 12, antenna stage
+   * - The scan check and the memory BIST check simulate the final netlist
+       with the kit's behavioural SRAM model and cell models without delays.
+       They prove the chains and the BIST connections, not timing. No ATPG was
+       run, and the testbench does not exercise scan or ``test_mode``.
+     - 11,263 of 11,263 flops shifted and 11 of 11 SRAMs passed. Fault
+       coverage not measured.
+     - run 12, antenna stage
+   * - ``scan_en`` was not timed at sign-off, and scan capture with
+       ``test_mode`` high is not a mode of the constraints.
+     - not timed
+     - run 12, and run 13 to be filled
+   * - The share of the supply current at each tap was not measured.
+     - not measured
+     -
+   * - The standalone SDC of each mode is new. The views of run 12 held the
+       functional SDC alone, which sources a helper of the sign-off tools that
+       the chip level does not have.
+     -
+     - next ``make views``
