@@ -16,8 +16,19 @@ puts "Views: $corner timing from 6_final.odb, 6_final.spef and [file tail $::env
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $corner $::env(VIEWS_DIR)/lathe_rcu_$corner.lib
 
-# Write the abstract once, from the slow session
+# Write the abstract and the netlist once, from the slow session
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/lathe_rcu.lef
+
+  # Keep the antenna diodes in the netlist. The stock 6_final.v leaves them out with the fill and tap
+  # cells, and the SPEF then names 298 diode pins that the netlist lacks (run 12, antenna stage).
+  set removed {}
+  foreach name [find_physical_only_masters] {
+    if {[[[ord::get_db] findMaster $name] getType] ne "CORE_ANTENNACELL"} {
+      lappend removed $name
+    }
+  }
+  write_verilog -remove_cells $removed $::env(VIEWS_DIR)/lathe_rcu.v
+  puts "Views: wrote lathe_rcu.v without [llength $removed] physical-only masters"
 }
 puts "Views: wrote lathe_rcu_$corner.lib"
