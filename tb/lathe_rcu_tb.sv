@@ -9,6 +9,8 @@ module lathe_rcu_tb;
   localparam int FAIL_RANDOM = 2;
   localparam int FAIL_LAST = 3;
   localparam int FAIL_SITES = 4;
+  localparam int FAIL_PLAN = 5;   // sites listed for each shift in plan_sites fail (nonzero vector)
+  localparam int FAIL_DUAL = 6;   // responses that tell two settings apart (dual_old_of / dual_new_of)
 
   localparam int ERROR_LIMIT = 20;
   localparam int BIST_DETECT_CYCLES = 1000;
@@ -171,6 +173,45 @@ module lathe_rcu_tb;
   logic [15:0]  flag_value[$];
   rcu_pattern   flag_pattern[$];
   logic         flag_last[$];
+  logic [15:0]  flag_alt[$];
+  logic [255:0] flag_vectors[$];
+  logic [255:0] flag_vectors_alt[$];
+  int           flag_shift[$];
+  int           flag_bits_compared[$];
+  int           flag_bits_failed[$];
+
+  // Failure plans: sites that fail each shift, keyed by {pattern number, shift}
+  logic [15:0]  plan_sites[logic [63:0]];
+
+  // Dual patterns: played while a SITE_ENABLE or MASK_DISABLE write lands; each shift's flags
+  // are predicted for the old and for the new settings, and the pattern must keep one of them
+  settings_t    dual_old_of[logic [31:0]];
+  settings_t    dual_new_of[logic [31:0]];
+  int           dual_old_count[logic [31:0]];
+  int           dual_new_count[logic [31:0]];
+  int           dual_result_of[logic [31:0]];
+  real          first_stim_ns_of[logic [31:0]];
+  localparam int DUAL_OLD = 0;
+  localparam int DUAL_NEW = 1;
+  localparam int DUAL_UNDECIDED = 2;
+  localparam int DUAL_MIXED = 3;
+
+  // Fail-log arbiter: site of the last entry sent (log order is the arbiter's order), -1 after a reset
+  int           rr_last_site = -1;
+  logic         rr_strict = 1'b0;
+  int           rr_strict_checked = 0;
+  logic         rr_recording = 1'b0;
+  logic [63:0]  rr_recorded[$];
+
+  // Activity in the measured power window of the workload
+  logic         window_on = 1'b0;
+  int           win_cycles = 0;
+  int           win_ingress = 0;
+  int           win_stim = 0;
+  int           win_egress = 0;
+  int           win_flags = 0;
+  longint       win_bits_compared = 0;
+  longint       win_bits_failed = 0;
 
   logic [63:0]  expected_entries[SITES][$];
   int           expected_next[SITES];
@@ -312,6 +353,8 @@ module lathe_rcu_tb;
         FAIL_RANDOM: if ($urandom_range(99, 0) < rate_of[pattern.number]) flip = random_nonzero16();
         FAIL_LAST: if (shift == pattern.length - 1 && sites_of[pattern.number][site]) flip = random_nonzero16();
         FAIL_SITES: if (sites_of[pattern.number][site]) flip = 16'($urandom());
+        FAIL_PLAN: if (plan_sites.exists({pattern.number, 32'(shift)}) && plan_sites[{pattern.number, 32'(shift)}][site])
+          flip = random_nonzero16();
         default: flip = 16'h0000;
       endcase
 
@@ -332,7 +375,14 @@ module lathe_rcu_tb;
     flag_value.delete();
     flag_pattern.delete();
     flag_last.delete();
+    flag_alt.delete();
+    flag_vectors.delete();
+    flag_vectors_alt.delete();
+    flag_shift.delete();
+    flag_bits_compared.delete();
+    flag_bits_failed.delete();
     response_at.delete();
+    rr_last_site = -1;
     for (int site = 0; site < SITES; site++) begin
       expected_entries[site].delete();
       expected_next[site] = 0;
@@ -366,6 +416,13 @@ module lathe_rcu_tb;
     logic [255:0] responses;
     logic [15:0] flags;
     logic [15:0] vector;
+    logic [15:0] mask_alt;
+    logic [15:0] flags_alt;
+    logic [255:0] vectors;
+    logic [255:0] vectors_alt;
+    settings_t alt;
+    logic dual;
+    int failed_bits;
     int shift_index;
     int delay;
     int overhead;
@@ -407,7 +464,12 @@ module lathe_rcu_tb;
       if (!core_settings.run) begin
         fail($sformatf("pattern %h started while RUN is clear", pattern.number));
       end
-      pattern.start(core_settings, cycle);
+      if (dual_new_of.exists(pattern.number)) begin
+        pattern.start(dual_old_of[pattern.number], cycle);
+        first_stim_ns_of[pattern.number] = $realtime - core_period_ns / 2.0;
+      end else begin
+        pattern.start(core_settings, cycle);
+      end
       patterns_started++;
       first_stim_cycle_of_last_pattern = cycle;
     end
@@ -420,18 +482,38 @@ module lathe_rcu_tb;
 
     // Schedule the responses D cycles on and the flag four cycles after that
     mask = pattern.next_mask(shift.injection);
-    responses = device_responses(pattern, shift_index, shift.expected, mask);
+    dual = dual_new_of.exists(pattern.number);
+    if (dual) begin
+      // The same generator state under the old and the new MASK_DISABLE
+      alt = dual_new_of[pattern.number];
+      mask_alt = !pattern.seed_valid ? 16'hFFFF : alt.mask_disable ? 16'h0000 : phase_shift(pattern.state);
+      responses = dual_responses(shift.expected, mask, mask_alt);
+    end else begin
+      alt = pattern.settings;
+      mask_alt = mask;
+      responses = device_responses(pattern, shift_index, shift.expected, mask);
+    end
     delay = int'(pattern.settings.delay);
     if (response_at.exists(cycle + delay - 1)) begin
       fail("two shifts would be sampled at one edge");
     end
     response_at[cycle + delay - 1] = responses;
     flags = 16'h0000;
+    flags_alt = 16'h0000;
+    vectors = '0;
+    vectors_alt = '0;
+    failed_bits = 0;
     for (int site = 0; site < SITES; site++) begin
       vector = fail_vector(responses, site, shift.expected, mask);
       if (pattern.settings.site_enable[site] && vector != 16'h0000) begin
         flags[site] = 1'b1;
-        expected_entries[site].push_back(log_entry(pattern.number, site, shift_index, vector));
+        vectors[16 * site +: 16] = vector;
+        failed_bits += $countones(vector);
+      end
+      vector = fail_vector(responses, site, shift.expected, mask_alt);
+      if (alt.site_enable[site] && vector != 16'h0000) begin
+        flags_alt[site] = 1'b1;
+        vectors_alt[16 * site +: 16] = vector;
       end
     end
     flag_due.push_back(cycle + delay + FLAG_LATENCY - 1);
@@ -439,6 +521,12 @@ module lathe_rcu_tb;
     flag_value.push_back(flags);
     flag_pattern.push_back(pattern);
     flag_last.push_back(shift_index == pattern.length - 1);
+    flag_alt.push_back(flags_alt);
+    flag_vectors.push_back(vectors);
+    flag_vectors_alt.push_back(vectors_alt);
+    flag_shift.push_back(shift_index);
+    flag_bits_compared.push_back($countones(~mask) * $countones(pattern.settings.site_enable));
+    flag_bits_failed.push_back(failed_bits);
 
     pattern.next_shift++;
     pattern.last_stim_cycle = cycle;
@@ -467,6 +555,8 @@ module lathe_rcu_tb;
   // Fail flags
   function automatic void watch_flags();
     int latency;
+    logic use_alt;
+    use_alt = 1'b0;
     if (!flag_valid) begin
       if (flag_fail !== 16'h0000) begin
         fail($sformatf("flag_fail = %h while flag_valid is low, expected 0000", flag_fail));
@@ -495,25 +585,102 @@ module lathe_rcu_tb;
       void'(pop_flag());
       return;
     end
-    if (flag_fail !== flag_value[0]) begin
-      fail($sformatf("flag_fail of pattern %h: expected %h, seen %h", flag_pattern[0].number, flag_value[0], flag_fail));
+    if (window_on) begin
+      win_flags++;
+      win_bits_compared += flag_bits_compared[0];
+      win_bits_failed += flag_bits_failed[0];
+    end
+    if (flag_alt[0] != flag_value[0]) begin
+      // A dual pattern's shift that tells the old settings from the new
+      if (flag_fail === flag_value[0]) begin
+        dual_old_count[flag_pattern[0].number]++;
+      end else if (flag_fail === flag_alt[0]) begin
+        dual_new_count[flag_pattern[0].number]++;
+        use_alt = 1'b1;
+      end else begin
+        fail($sformatf("flag_fail of pattern %h shift %0d: expected %h (old settings) or %h (new settings), seen %h",
+                       flag_pattern[0].number, flag_shift[0], flag_value[0], flag_alt[0], flag_fail));
+      end
+    end else begin
+      if (flag_fail !== flag_value[0]) begin
+        fail($sformatf("flag_fail of pattern %h: expected %h, seen %h", flag_pattern[0].number, flag_value[0], flag_fail));
+      end
+      use_alt = dual_new_count.exists(flag_pattern[0].number) && dual_new_count[flag_pattern[0].number] > 0;
     end
     flags_compared++;
-    void'(pop_flag());
+    void'(pop_flag(use_alt));
   endfunction
 
-  function automatic logic pop_flag();
+  // Retire the oldest flag; its failing sites' entries join the expected fail log here, in shift order
+  function automatic logic pop_flag(logic use_alt = 1'b0);
     rcu_pattern pattern;
     logic last;
+    logic [255:0] vectors;
+    logic [255:0] vectors_alt;
+    int shift_index;
     pattern = flag_pattern.pop_front();
     last = flag_last.pop_front();
     void'(flag_due.pop_front());
     void'(flag_edge.pop_front());
     void'(flag_value.pop_front());
+    void'(flag_alt.pop_front());
+    vectors = flag_vectors.pop_front();
+    vectors_alt = flag_vectors_alt.pop_front();
+    shift_index = flag_shift.pop_front();
+    void'(flag_bits_compared.pop_front());
+    void'(flag_bits_failed.pop_front());
+    if (use_alt) begin
+      vectors = vectors_alt;
+    end
+    for (int site = 0; site < SITES; site++) begin
+      if (vectors[16 * site +: 16] != 16'h0000) begin
+        expected_entries[site].push_back(log_entry(pattern.number, site, shift_index, vectors[16 * site +: 16]));
+      end
+    end
     if (last) begin
+      if (dual_new_of.exists(pattern.number)) begin
+        judge_dual(pattern);
+      end
       model.compare_ended(pattern);
     end
     return last;
+  endfunction
+
+  // A pattern keeps the settings it latched for all of its shifts
+  function automatic void judge_dual(rcu_pattern pattern);
+    int old_count;
+    int new_count;
+    old_count = dual_old_count.exists(pattern.number) ? dual_old_count[pattern.number] : 0;
+    new_count = dual_new_count.exists(pattern.number) ? dual_new_count[pattern.number] : 0;
+    if (old_count > 0 && new_count > 0) begin
+      dual_result_of[pattern.number] = DUAL_MIXED;
+      fail($sformatf("pattern %h changed its settings within its compare stream: %0d shifts compared with the old settings, %0d with the new",
+                     pattern.number, old_count, new_count));
+    end else if (old_count > 0) begin
+      dual_result_of[pattern.number] = DUAL_OLD;
+    end else if (new_count > 0) begin
+      dual_result_of[pattern.number] = DUAL_NEW;
+    end else begin
+      dual_result_of[pattern.number] = DUAL_UNDECIDED;
+    end
+  endfunction
+
+  // Responses whose fail flags differ between two masks (or, with one mask, between two site enables):
+  // every site flips channels that only one mask masks, else channels that neither masks
+  function automatic logic [255:0] dual_responses(logic [15:0] expected, logic [15:0] mask_old, logic [15:0] mask_new);
+    logic [255:0] responses;
+    logic [15:0] region;
+    logic [15:0] flip;
+    region = (mask_old ^ mask_new) != 16'h0000 ? (mask_old ^ mask_new) : ~(mask_old | mask_new);
+    responses = '0;
+    for (int site = 0; site < SITES; site++) begin
+      flip = random_nonzero16() & region;
+      if (flip == 16'h0000) begin
+        flip = region & (~region + 16'h0001);
+      end
+      responses = place_site(responses, site, expected ^ flip);
+    end
+    return responses;
   endfunction
 
   // Fail-log entries at egress
@@ -538,6 +705,26 @@ module lathe_rcu_tb;
     skipped[site] += index - expected_next[site];
     expected_next[site] = index + 1;
     received[site]++;
+    take_order(entry);
+  endfunction
+
+  // Order between sites: with every queue non-empty, round robin serves the sites in turn
+  function automatic void take_order(logic [63:0] entry);
+    int site;
+    int expected_site;
+    site = int'(entry[29:26]);
+    if (rr_strict) begin
+      expected_site = (rr_last_site + 1) % SITES;
+      rr_strict_checked++;
+      if (site != expected_site) begin
+        fail($sformatf("round robin: fail-log entry %0d since reset is from site %0d (pattern %h shift %0d), expected site %0d after site %0d with every queue non-empty",
+                       rr_strict_checked, site, entry[63:32], entry[25:16], expected_site, rr_last_site));
+      end
+    end
+    if (rr_recording) begin
+      rr_recorded.push_back(entry);
+    end
+    rr_last_site = site;
   endfunction
 
   function automatic void watch_egress();
@@ -562,6 +749,9 @@ module lathe_rcu_tb;
     ready = $urandom_range(99, 0) < egress_ready_percent;
     egr_ready = ready;
     if (egr_valid && ready) begin
+      if (window_on) begin
+        win_egress++;
+      end
       take_entry(egr_data);
     end else if (egr_valid) begin
       egress_hold = 1'b1;
@@ -583,6 +773,9 @@ module lathe_rcu_tb;
     ing_valid = 1'b1;
     ing_data = beat_queue[0];
     if (ing_ready === 1'b1) begin
+      if (window_on) begin
+        win_ingress++;
+      end
       outcome = model.accept(beat_queue[0]);
       if (verbose) begin
         note($sformatf("beat %0d taken at edge %0d: %s %h", beats_taken, cycle + 1, outcome.name(), beat_queue[0]));
@@ -707,6 +900,10 @@ module lathe_rcu_tb;
         if (ing_ready !== 1'b0) begin
           fail("ing_ready high during core reset");
         end
+      end
+      if (window_on) begin
+        win_cycles++;
+        win_stim += int'(stim_valid === 1'b1);
       end
       watch_bist();
       watch_command_lag();
@@ -1060,6 +1257,14 @@ module lathe_rcu_tb;
     phase("stream");
     stream = new_stream();
     egress_ready_percent = 100;
+
+    // Every site fails every shift, so every queue stays non-empty from the first failing shift
+    // on: the arbiter must serve sites 0, 1, ..., 15, 0, ... from the reset (Lathe-RCU interface,
+    // "Fail capture, fail log and egress")
+    if (rr_last_site != -1) begin
+      fail($sformatf("site %0d served before the workload", rr_last_site));
+    end
+    rr_strict = 1'b1;
     for (int index = 0; index < patterns; index++) begin
       queue_seed_frame(index, random_seed());
       void'(queue_pattern(MAX_SHIFTS, index, FAIL_ALL, 0, stream));
@@ -1068,14 +1273,17 @@ module lathe_rcu_tb;
     // Mark the steady state from the second pattern's first shift
     wait (patterns_started >= 2);
     start_ns = $realtime;
+    window_on = 1'b1;
     $display("FIGURE workload_start_ns %0.1f", start_ns);
     ring_read(REG_STATUS, status);
     if (!status[STATUS_RUNNING] || status[STATUS_IDLE]) begin
       fail($sformatf("STATUS reads %h during the workload, expected RUNNING set and IDLE clear", status));
     end
     wait (patterns_played >= patterns);
+    window_on = 1'b0;
     end_ns = last_stim_time;
     $display("FIGURE workload_end_ns %0.1f", end_ns);
+    report_window();
     note($sformatf("%0d patterns played, worst overhead %0d cycles", patterns_played, worst_overhead));
     if (worst_overhead > SEED_RELOAD_CYCLES) begin
       fail($sformatf("pattern overhead %0d cycles, over %0d", worst_overhead, SEED_RELOAD_CYCLES));
@@ -1083,8 +1291,36 @@ module lathe_rcu_tb;
     if (timed_patterns < patterns - 1) begin
       fail($sformatf("only %0d patterns were timed", timed_patterns));
     end
+    wait_traffic_done(20000);
+    note($sformatf("round robin: %0d fail-log entries in strict site order from site 0", rr_strict_checked));
+    if (rr_strict_checked < 1000) begin
+      fail($sformatf("only %0d entries checked for the round-robin order", rr_strict_checked));
+    end
+    rr_strict = 1'b0;
     end_run();
   endtask
+
+  // Activity per clk_core cycle between workload_start_ns and workload_end_ns, counted at each
+  // cycle's falling edge. The fail log's writes are not at a port: each entry that egress sends was
+  // written once, and with egr_ready high in every cycle the log's level is the same at both ends
+  // of the window (egress keeps up with the arbiter's one write a cycle), so the writes in the
+  // window are taken as the egress beats in it.
+  function automatic void report_window();
+    real cycles;
+    cycles = real'(win_cycles);
+    if (win_cycles == 0 || win_bits_compared == 0) begin
+      fail("no activity counted in the workload window");
+      return;
+    end
+    $display("FIGURE workload_window_cycles %0d", win_cycles);
+    $display("FIGURE workload_ingress_beats_per_cycle %0.4f", real'(win_ingress) / cycles);
+    $display("FIGURE workload_stim_words_per_cycle %0.4f", real'(win_stim) / cycles);
+    $display("FIGURE workload_log_writes_per_cycle %0.4f", real'(win_egress) / cycles);
+    $display("FIGURE workload_egress_beats_per_cycle %0.4f", real'(win_egress) / cycles);
+    $display("FIGURE workload_compared_bits_failing_share %0.4f", real'(win_bits_failed) / real'(win_bits_compared));
+    note($sformatf("window of %0d cycles: %0d ingress beats, %0d stimulus words, %0d egress beats (= fail-log writes), %0d flags, %0d of %0d compared bits failing",
+                   win_cycles, win_ingress, win_stim, win_egress, win_flags, win_bits_failed, win_bits_compared));
+  endfunction
 
   // Mixed pattern lengths without gaps
   task automatic run_mixed(int delay);
@@ -1558,6 +1794,9 @@ module lathe_rcu_tb;
     ring_settings.site_enable = {early_command[15:2], chain_reset[39:38]};
     check_configuration();
 
+    // SITE_ENABLE and MASK_DISABLE writes that land while a pattern starts
+    check_settings_latch();
+
     // Read-only and unmapped registers
     phase("register map");
     ring_write(REG_STATUS, 32'hFFFF_FFFF);
@@ -1565,6 +1804,202 @@ module lathe_rcu_tb;
     expect_register(7'h7F, 32'h0, 32'hFFFF_FFFF, "unmapped register 0x7F");
     expect_register(7'h02, 32'h0, 32'hFFFF_FFFF, "unmapped register 0x02");
     end_run();
+  endtask
+
+  // Beats held back and offered from a chosen time, to place a pattern's start against a ring update
+  logic [127:0] held_beats[$];
+  real          release_at_ns = 0.0;
+  real          released_ns = 0.0;
+  logic         release_armed = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (release_armed && $realtime >= release_at_ns) begin
+      foreach (held_beats[index]) begin
+        beat_queue.push_back(held_beats[index]);
+      end
+      held_beats.delete();
+      released_ns = $realtime;
+      release_armed = 1'b0;
+    end
+  end
+
+  function automatic logic [31:0] hold_dual_pattern(int length, int slot, settings_t old_settings, settings_t new_settings);
+    logic [31:0] number;
+    logic [127:0] beats[$];
+    int before_size;
+    before_size = beat_queue.size();
+    number = queue_pattern(length, slot, FAIL_DUAL, 0, 0);
+    dual_old_of[number] = old_settings;
+    dual_new_of[number] = new_settings;
+    while (beat_queue.size() > before_size) begin
+      beats.push_front(beat_queue.pop_back());
+    end
+    foreach (beats[index]) begin
+      held_beats.push_back(beats[index]);
+    end
+    return number;
+  endfunction
+
+  // One trial: pattern P (96 shifts) then Q (8 shifts) offered so that P's first stimulus word comes
+  // about 'offset' cycles after the update edge of a write from old_settings to new_settings.
+  // P must keep one of the two for all its shifts, and Q must use the new ones.
+  localparam int SWEEP_IDLE_RING_PERIODS = 12;
+  real sweep_latency_ns = 0.0;
+
+  task automatic settings_trial(settings_t old_settings, settings_t new_settings, int offset, output int measured,
+                                output int result);
+    logic [31:0] p_number;
+    logic [31:0] q_number;
+    logic [39:0] command;
+    real update_at;
+    p_number = hold_dual_pattern(96, 0, old_settings, new_settings);
+    q_number = hold_dual_pattern(8, 1, old_settings, new_settings);
+    if (old_settings.site_enable != new_settings.site_enable) begin
+      command = ring_command(1'b1, REG_SITE_ENABLE, {16'h0, new_settings.site_enable});
+    end else begin
+      command = ring_command(1'b1, REG_CONTROL, control_word(new_settings, 1'b0));
+    end
+    ring_load(command);
+    update_at = $realtime + RING_PERIOD_NS * (SWEEP_IDLE_RING_PERIODS + 1.5);
+    release_at_ns = update_at + offset * core_period_ns - sweep_latency_ns;
+    release_armed = 1'b1;
+    repeat (SWEEP_IDLE_RING_PERIODS) ring_idle();
+    ring_commit();
+    if (update_ns < update_at - 0.01 || update_ns > update_at + 0.01) begin
+      fail($sformatf("settings trial: update edge at %0.1f ns, planned at %0.1f ns", update_ns, update_at));
+    end
+    ring_settings = new_settings;
+    wait_traffic_done(5000);
+    core_settings = new_settings;
+    measured = int'($ceil((first_stim_ns_of[p_number] - update_ns) / core_period_ns));
+    result = dual_result_of[p_number];
+    if (dual_result_of[q_number] != DUAL_NEW) begin
+      string register_name;
+      string outcome;
+      register_name = "MASK_DISABLE";
+      if (old_settings.site_enable != new_settings.site_enable) register_name = "SITE_ENABLE";
+      outcome = "settings that could not be told apart";
+      if (dual_result_of[q_number] == DUAL_OLD) outcome = "the old settings";
+      fail($sformatf("pattern %h, the next after a %s write, compared with %s (the pattern before it had its first stimulus word %0d cycles after the update edge)",
+                     q_number, register_name, outcome, measured));
+    end
+    if (result == DUAL_UNDECIDED) begin
+      fail($sformatf("pattern %h: no shift told the old settings from the new", p_number));
+    end
+    if (verbose) begin
+      note($sformatf("trial at %0d cycles: pattern %h %s", measured, p_number, result == DUAL_NEW ? "new" : "old"));
+    end
+  endtask
+
+  // Sweep the pattern's start across the update edge of one kind of write, at one DELAY, and return the
+  // smallest offset (cycles from the update edge to P's first stimulus word) at which P takes the new
+  // value. Every P at a smaller offset must keep the old value, every P at this offset or later the new.
+  task automatic settings_sweep(int delay, logic site_write, output int threshold);
+    settings_t current;
+    settings_t next;
+    int offsets[$];
+    int measured;
+    int result;
+    int measured_list[$];
+    int result_list[$];
+    int last_old;
+    int first_new;
+    logic [31:0] number;
+    string kind;
+
+    kind = site_write ? "SITE_ENABLE" : "MASK_DISABLE";
+    phase($sformatf("%s write against a pattern start at D = %0d", kind, delay));
+    current = make_settings(1, 0, 16'h00FF, delay);
+    configure(current);
+    queue_seed_frame(0, random_seed());
+    queue_seed_frame(1, random_seed());
+    wait_until_beats_sent(1000);
+
+    // Latency from offering a pattern on an idle core to its first stimulus word
+    number = hold_dual_pattern(8, 0, current, current);
+    release_at_ns = $realtime;
+    release_armed = 1'b1;
+    wait_traffic_done(5000);
+    sweep_latency_ns = first_stim_ns_of[number] - released_ns + core_period_ns / 2.0;
+
+    for (int offset = -45; offset <= 45; offset += 6) begin
+      offsets.push_back(offset);
+    end
+    last_old = -1000;
+    first_new = 1000;
+    for (int index = 0; index < offsets.size() + 6; index++) begin
+      if (index >= offsets.size()) begin
+        // Fill in the cycles between the last old and the first new offset
+        if (first_new - last_old <= 1 || first_new - last_old > 12) begin
+          break;
+        end
+        offsets.push_back(last_old + (first_new - last_old) / 2);
+      end
+      next = current;
+      if (site_write) begin
+        next.site_enable = ~current.site_enable;
+      end else begin
+        next.mask_disable = !current.mask_disable;
+      end
+      settings_trial(current, next, offsets[index], measured, result);
+      current = next;
+      measured_list.push_back(measured);
+      result_list.push_back(result);
+      if (result == DUAL_OLD && measured > last_old) begin
+        last_old = measured;
+      end
+      if (result == DUAL_NEW && measured < first_new) begin
+        first_new = measured;
+      end
+    end
+
+    // One switch point: no old value at or after the first new one
+    foreach (measured_list[index]) begin
+      if (result_list[index] == DUAL_OLD && measured_list[index] >= first_new) begin
+        fail($sformatf("%s at D = %0d: pattern starting %0d cycles after the update edge kept the old value, one starting %0d cycles after took the new",
+                       kind, delay, measured_list[index], first_new));
+      end
+    end
+    if (last_old == -1000 || first_new == 1000) begin
+      fail($sformatf("%s at D = %0d: the sweep did not reach both outcomes (latest old %0d, earliest new %0d)", kind, delay,
+                     last_old, first_new));
+    end
+    threshold = first_new;
+    note($sformatf("%s at D = %0d: %0d trials; P keeps the old value up to %0d cycles and takes the new from %0d cycles between update edge and first stimulus word",
+                   kind, delay, measured_list.size(), last_old, first_new));
+  endtask
+
+  // The ring interface samples MASK_DISABLE and SITE_ENABLE when a pattern starts in the compare stream,
+  // which replays the stimulus stream D cycles later, and the pattern keeps them for all its shifts
+  // (Lathe-RCU interface, "Ring"; specification, DR-5). A write that lands after the pattern's
+  // stimulus start but before its compare start is therefore used by that pattern: the latest update
+  // edge that the pattern still takes moves D cycles later with D.
+  task automatic check_settings_latch();
+    string kind_names[2];
+    int threshold[2][2];
+    int delays[2];
+    int shift;
+    delays = '{16, 1};
+    kind_names = '{"SITE_ENABLE", "MASK_DISABLE"};
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int index = 0; index < 2; index++) begin
+        settings_sweep(delays[index], kind == 0, threshold[kind][index]);
+      end
+      shift = threshold[kind][1] - threshold[kind][0];
+      note($sformatf("%s: a pattern whose first stimulus word came %0d to %0d cycles after the update edge compared with the old value at D = %0d but with the new at D = %0d: the write landed after its stimulus start and before its compare start",
+                     kind_names[kind], threshold[kind][0], threshold[kind][1] - 1, delays[1], delays[0]));
+      if (shift < delays[0] - delays[1] - 1 || shift > delays[0] - delays[1] + 1) begin
+        fail($sformatf("%s is latched %0d cycles later at D = %0d than at D = %0d, expected %0d: it must be sampled when the pattern starts in the compare stream, D cycles after its stimulus start",
+                       kind_names[kind], shift, delays[0], delays[1], delays[0] - delays[1]));
+      end
+    end
+    if (threshold[0][0] != threshold[1][0] || threshold[0][1] != threshold[1][1]) begin
+      note($sformatf("SITE_ENABLE switches at %0d / %0d cycles, MASK_DISABLE at %0d / %0d (D = 16 / 1)", threshold[0][0],
+                     threshold[0][1], threshold[1][0], threshold[1][1]));
+    end
+    if (threshold[0][0] > threshold[1][0] + 1 || threshold[1][0] > threshold[0][0] + 1) begin
+      fail("SITE_ENABLE and MASK_DISABLE are sampled at different points of a pattern");
+    end
   endtask
 
   // Back-pressure, full queues and a full log
@@ -1620,7 +2055,196 @@ module lathe_rcu_tb;
       void'(queue_pattern(index == 2 ? 300 : 3 + 5 * index, index % 4, FAIL_RANDOM, 10, 0));
     end
     wait_traffic_done(20000);
+    check_round_robin_bursts();
+    check_drop_saturation();
     end_run();
+  endtask
+
+  // Round robin over the non-empty queues, continuing after the last site served. Each burst is one
+  // shift on which a random set of sites fails, or two shifts in a row on which the same set fails;
+  // bursts are far enough apart that each is served whole before the next arrives, so the order
+  // between sites does not depend on when within a cycle an entry reaches its queue.
+  task automatic check_round_robin_bursts();
+    settings_t settings;
+    logic [31:0] number;
+    logic [15:0] sets[$];
+    logic doubles[$];
+    logic [15:0] sites;
+    logic [47:0] expected_order[$];
+    logic [47:0] seen;
+    int spacing;
+    int pointer;
+    int mismatch;
+
+    phase("round robin over sparse queues");
+    settings = make_settings(1, 1, 16'hBFFF, 3);
+    configure(settings);
+    ingress_gap_percent = 0;
+    egress_ready_percent = 100;
+    spacing = 48;
+    sets = '{16'hFFFF, 16'h0001, 16'h4000, 16'h8001, 16'h0810, 16'hFFFF};
+    doubles = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1};
+    for (int index = sets.size(); index < 20; index++) begin
+      sites = 16'($urandom()) & 16'($urandom_range(1, 0) == 1 ? 16'hFFFF : $urandom());
+      sets.push_back(sites == 16'h0 ? 16'h0001 << $urandom_range(15, 0) : sites);
+      doubles.push_back($urandom_range(1, 0) == 1);
+    end
+    number = queue_pattern(spacing * sets.size(), 0, FAIL_PLAN, 0, 0);
+    pointer = rr_last_site;
+    foreach (sets[burst]) begin
+      for (int round = 0; round <= int'(doubles[burst]); round++) begin
+        plan_sites[{number, 32'(spacing * burst + round)}] = sets[burst];
+        for (int step = 1; step <= SITES; step++) begin
+          if ((sets[burst] & settings.site_enable) & (16'h0001 << ((pointer + step) % SITES))) begin
+            expected_order.push_back({number, 6'((pointer + step) % SITES), 10'(spacing * burst + round)});
+          end
+        end
+        if (expected_order.size() > 0) begin
+          pointer = int'(expected_order[$][15:10]);
+        end
+      end
+    end
+    note($sformatf("%0d bursts, %0d entries, after site %0d", sets.size(), expected_order.size(), rr_last_site));
+    rr_recorded.delete();
+    rr_recording = 1'b1;
+    wait_traffic_done(5000);
+    rr_recording = 1'b0;
+    mismatch = -1;
+    for (int index = 0; index < expected_order.size() && mismatch < 0; index++) begin
+      if (index >= rr_recorded.size()) begin
+        mismatch = index;
+      end else begin
+        seen = {rr_recorded[index][63:32], 2'b00, rr_recorded[index][29:16]};
+        if (seen != expected_order[index]) begin
+          mismatch = index;
+        end
+      end
+    end
+    if (mismatch < 0 && rr_recorded.size() != expected_order.size()) begin
+      mismatch = expected_order.size();
+    end
+    if (mismatch >= 0) begin
+      fail($sformatf("round robin: fail-log entry %0d of the bursts is %s, expected site %0d shift %0d (sites in order: seen %s, expected %s)",
+                     mismatch,
+                     mismatch < rr_recorded.size() ? $sformatf("site %0d shift %0d", rr_recorded[mismatch][29:26],
+                                                              rr_recorded[mismatch][25:16]) : "missing",
+                     mismatch < expected_order.size() ? int'(expected_order[mismatch][15:10]) : -1,
+                     mismatch < expected_order.size() ? int'(expected_order[mismatch][9:0]) : -1,
+                     site_list(rr_recorded, mismatch), expected_site_list(expected_order, mismatch)));
+    end else begin
+      note($sformatf("round robin: %0d entries of %0d bursts in the expected order between sites", rr_recorded.size(),
+                     sets.size()));
+    end
+  endtask
+
+  function automatic string site_list(logic [63:0] entries[$], int around);
+    string text;
+    text = "";
+    for (int index = (around > 8 ? around - 8 : 0); index < entries.size() && index <= around + 8; index++) begin
+      text = {text, $sformatf("%0d", entries[index][29:26])};
+      if (index == around) text = {text, "*"};
+      text = {text, " "};
+    end
+    return text;
+  endfunction
+
+  function automatic string expected_site_list(logic [47:0] entries[$], int around);
+    string text;
+    text = "";
+    for (int index = (around > 8 ? around - 8 : 0); index < entries.size() && index <= around + 8; index++) begin
+      text = {text, $sformatf("%0d", entries[index][15:10])};
+      if (index == around) text = {text, "*"};
+      text = {text, " "};
+    end
+    return text;
+  endfunction
+
+  // DROP_COUNT saturates at 65,535. With egress stalled the log fills and the arbiter stops, so once
+  // every queue is full each failing shift of a site is one drop. Stage 1 brings every site to some
+  // 64,400 drops; the counts are then read while nothing moves, and stage 2 fails each site on
+  // exactly as many more shifts as take it to 65,534, 65,535, 65,536 or beyond.
+  task automatic check_drop_saturation();
+    logic [6:0] addresses[$];
+    logic [31:0] values[$];
+    int target[SITES];
+    int need[SITES];
+    int counted[SITES];
+    logic [31:0] number;
+    int length;
+
+    phase("drop counter saturation");
+    core_reset(3);
+    wait_config_lag();
+    configure(make_settings(1, 1, 16'hFFFF, 2));
+    for (int index = 0; index < 4; index++) begin
+      queue_seed_frame(index, random_seed());
+    end
+    ingress_gap_percent = 0;
+    egress_ready_percent = 0;
+    for (int index = 0; index < 63; index++) begin
+      void'(queue_pattern(MAX_SHIFTS, index % 4, FAIL_ALL, 0, 0));
+    end
+    wait_compares_done(80000);
+    for (int site = 0; site < SITES; site++) begin
+      addresses.push_back(REG_DROP_COUNT + 7'(site));
+    end
+    ring_read_list(addresses, values);
+    for (int site = 0; site < SITES; site++) begin
+      counted[site] = int'(values[site]);
+      target[site] = site == 0 ? 65534 : site == 1 ? 65535 : site == 2 ? 65536 : 65536 + 37 * site;
+      need[site] = target[site] - counted[site];
+      if (values[site] > 32'd65534 || expected_entries[site].size() - counted[site] < LOG_ENTRIES / SITES
+          || need[site] < 1 || need[site] > 2 * MAX_SHIFTS) begin
+        fail($sformatf("DROP_COUNT of site %0d reads %0d after %0d failing shifts with egress stalled", site,
+                       values[site], expected_entries[site].size()));
+        need[site] = 0;
+        target[site] = counted[site];
+      end
+    end
+    note($sformatf("stage 1: DROP_COUNT of site 0 reads %0d after %0d failing shifts; %0d to %0d more drops planned",
+                   counted[0], expected_entries[0].size(), need[0], need[SITES - 1]));
+
+    // Stage 2: site s fails on the first need[s] shifts
+    for (int first = 0; first < 2 * MAX_SHIFTS; first += MAX_SHIFTS) begin
+      number = queue_pattern(MAX_SHIFTS, first / MAX_SHIFTS, FAIL_PLAN, 0, 0);
+      for (int shift = 0; shift < MAX_SHIFTS; shift++) begin
+        logic [15:0] sites;
+        sites = '0;
+        for (int site = 0; site < SITES; site++) begin
+          sites[site] = first + shift < need[site];
+        end
+        plan_sites[{number, 32'(shift)}] = sites;
+      end
+    end
+    wait_compares_done(5000);
+    ring_read_list(addresses, values);
+    for (int site = 0; site < SITES; site++) begin
+      if (values[site] !== 32'(target[site] > 65535 ? 65535 : target[site])) begin
+        fail($sformatf("DROP_COUNT of site %0d reads %0d after %0d drops (%0d, then %0d more at a full queue), expected %0d: the count saturates at 65,535",
+                       site, values[site], target[site], counted[site], need[site], target[site] > 65535 ? 65535 : target[site]));
+      end
+    end
+    note($sformatf("stage 2: DROP_COUNT reads %0d, %0d, %0d and %0d for sites 0 to 3 after %0d, %0d, %0d and %0d drops",
+                   values[0], values[1], values[2], values[3], target[0], target[1], target[2], target[3]));
+
+    // Drain; end_run then checks that every failing shift was sent or counted
+    egress_ready_percent = 100;
+    wait_traffic_done(5000);
+  endtask
+
+  // Wait until every beat is taken and every compare has reached its queue, with egress stalled
+  task automatic wait_compares_done(int limit);
+    int start;
+    start = cycle;
+    while (beat_queue.size() != 0 || presenting || model.patterns.size() != 0 || flag_due.size() != 0) begin
+      @(negedge clk_core);
+      if (cycle - start > limit) begin
+        fail($sformatf("compares not done after %0d cycles", limit));
+        finish_run();
+      end
+    end
+    wait_cycles(64);
+    wait_config_lag();
   endtask
 
   initial begin
@@ -1642,6 +2266,8 @@ module lathe_rcu_tb;
     // Watchdog
     case (test_name)
       "bist": limit_us = 3000.0;
+      "backpressure": limit_us = 1500.0;
+      "ring_reset": limit_us = 1500.0;
       default: limit_us = 600.0;
     endcase
     fork
