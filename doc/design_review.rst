@@ -59,8 +59,10 @@ below. The fixed plan is the one described in "Lathe-RCU specification".
      - Serious
      - The core applies D only while no pattern is in either stream, and
        latches the site enables and mask settings at the start of each
-       pattern.
-     - Bench run ``test=ring_reset``
+       pattern in the compare stream.
+     - Bench run ``test=ring_reset``, which also sweeps a pattern's start
+       across ``SITE_ENABLE`` and ``MASK_DISABLE`` writes at D = 16 and
+       D = 1
    * - DR-6
      - In ``shift`` at 20 ns, ``ring_out`` with its 22 ns budget had
        20 - 22 - 0.25 - 0.43, about -2.7 ns.

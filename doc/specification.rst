@@ -284,7 +284,9 @@ changes only while no transfer is pending, and passes the request and
 acknowledge through ``rcu_sync``. A reset on either side cannot tear a word
 in transit, and the ring's reset values follow as a new transfer. The core
 applies D only while the sequencer is idle, and latches the site enables and
-mask settings at the start of each pattern.
+mask settings at the start of each pattern in the compare stream, which is the
+only stream that uses them. A write that lands between a pattern's stimulus
+start and its compare start therefore applies to that pattern.
 
 .. list-table:: Modes
    :header-rows: 1

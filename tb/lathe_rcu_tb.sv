@@ -9,8 +9,8 @@ module lathe_rcu_tb;
   localparam int FAIL_RANDOM = 2;
   localparam int FAIL_LAST = 3;
   localparam int FAIL_SITES = 4;
-  localparam int FAIL_PLAN = 5;   // sites listed for each shift in plan_sites fail (nonzero vector)
-  localparam int FAIL_DUAL = 6;   // responses that tell two settings apart (dual_old_of / dual_new_of)
+  localparam int FAIL_PLAN = 5;   // sites in plan_sites fail
+  localparam int FAIL_DUAL = 6;   // old and new settings told apart
 
   localparam int ERROR_LIMIT = 20;
   localparam int BIST_DETECT_CYCLES = 1000;
@@ -173,18 +173,18 @@ module lathe_rcu_tb;
   logic [15:0]  flag_value[$];
   rcu_pattern   flag_pattern[$];
   logic         flag_last[$];
-  logic [15:0]  flag_alt[$];
+  logic [15:0]  flag_value_new[$];
   logic [255:0] flag_vectors[$];
-  logic [255:0] flag_vectors_alt[$];
+  logic [255:0] flag_vectors_new[$];
   int           flag_shift[$];
   int           flag_bits_compared[$];
   int           flag_bits_failed[$];
 
-  // Failure plans: sites that fail each shift, keyed by {pattern number, shift}
+  // Failing sites by pattern number and shift
   logic [15:0]  plan_sites[logic [63:0]];
 
-  // Dual patterns: played while a SITE_ENABLE or MASK_DISABLE write lands; each shift's flags
-  // are predicted for the old and for the new settings, and the pattern must keep one of them
+  // Dual patterns are played while a SITE_ENABLE or MASK_DISABLE write lands. Each shift's flags
+  // are predicted for both the old and the new settings, and the pattern must keep one of the two.
   settings_t    dual_old_of[logic [31:0]];
   settings_t    dual_new_of[logic [31:0]];
   int           dual_old_count[logic [31:0]];
@@ -196,22 +196,22 @@ module lathe_rcu_tb;
   localparam int DUAL_UNDECIDED = 2;
   localparam int DUAL_MIXED = 3;
 
-  // Fail-log arbiter: site of the last entry sent (log order is the arbiter's order), -1 after a reset
-  int           rr_last_site = -1;
-  logic         rr_strict = 1'b0;
-  int           rr_strict_checked = 0;
-  logic         rr_recording = 1'b0;
-  logic [63:0]  rr_recorded[$];
+  // Arbiter order, checked at egress because the log keeps the order of its writes
+  int           last_site_served = -1;
+  logic         strict_order = 1'b0;
+  int           strict_order_checked = 0;
+  logic         recording_order = 1'b0;
+  logic [63:0]  recorded_entries[$];
 
-  // Activity in the measured power window of the workload
+  // Workload power window activity
   logic         window_on = 1'b0;
-  int           win_cycles = 0;
-  int           win_ingress = 0;
-  int           win_stim = 0;
-  int           win_egress = 0;
-  int           win_flags = 0;
-  longint       win_bits_compared = 0;
-  longint       win_bits_failed = 0;
+  int           window_cycles = 0;
+  int           window_ingress = 0;
+  int           window_stimulus = 0;
+  int           window_egress = 0;
+  int           window_flags = 0;
+  longint       window_bits_compared = 0;
+  longint       window_bits_failed = 0;
 
   logic [63:0]  expected_entries[SITES][$];
   int           expected_next[SITES];
@@ -375,14 +375,14 @@ module lathe_rcu_tb;
     flag_value.delete();
     flag_pattern.delete();
     flag_last.delete();
-    flag_alt.delete();
+    flag_value_new.delete();
     flag_vectors.delete();
-    flag_vectors_alt.delete();
+    flag_vectors_new.delete();
     flag_shift.delete();
     flag_bits_compared.delete();
     flag_bits_failed.delete();
     response_at.delete();
-    rr_last_site = -1;
+    last_site_served = -1;
     for (int site = 0; site < SITES; site++) begin
       expected_entries[site].delete();
       expected_next[site] = 0;
@@ -416,11 +416,11 @@ module lathe_rcu_tb;
     logic [255:0] responses;
     logic [15:0] flags;
     logic [15:0] vector;
-    logic [15:0] mask_alt;
-    logic [15:0] flags_alt;
+    logic [15:0] mask_new;
+    logic [15:0] flags_new;
     logic [255:0] vectors;
-    logic [255:0] vectors_alt;
-    settings_t alt;
+    logic [255:0] vectors_new;
+    settings_t settings_new;
     logic dual;
     int failed_bits;
     int shift_index;
@@ -484,13 +484,13 @@ module lathe_rcu_tb;
     mask = pattern.next_mask(shift.injection);
     dual = dual_new_of.exists(pattern.number);
     if (dual) begin
-      // The same generator state under the old and the new MASK_DISABLE
-      alt = dual_new_of[pattern.number];
-      mask_alt = !pattern.seed_valid ? 16'hFFFF : alt.mask_disable ? 16'h0000 : phase_shift(pattern.state);
-      responses = dual_responses(shift.expected, mask, mask_alt);
+      // Same generator state under the new MASK_DISABLE
+      settings_new = dual_new_of[pattern.number];
+      mask_new = !pattern.seed_valid ? 16'hFFFF : settings_new.mask_disable ? 16'h0000 : phase_shift(pattern.state);
+      responses = dual_responses(shift.expected, mask, mask_new);
     end else begin
-      alt = pattern.settings;
-      mask_alt = mask;
+      settings_new = pattern.settings;
+      mask_new = mask;
       responses = device_responses(pattern, shift_index, shift.expected, mask);
     end
     delay = int'(pattern.settings.delay);
@@ -499,9 +499,9 @@ module lathe_rcu_tb;
     end
     response_at[cycle + delay - 1] = responses;
     flags = 16'h0000;
-    flags_alt = 16'h0000;
+    flags_new = 16'h0000;
     vectors = '0;
-    vectors_alt = '0;
+    vectors_new = '0;
     failed_bits = 0;
     for (int site = 0; site < SITES; site++) begin
       vector = fail_vector(responses, site, shift.expected, mask);
@@ -510,10 +510,10 @@ module lathe_rcu_tb;
         vectors[16 * site +: 16] = vector;
         failed_bits += $countones(vector);
       end
-      vector = fail_vector(responses, site, shift.expected, mask_alt);
-      if (alt.site_enable[site] && vector != 16'h0000) begin
-        flags_alt[site] = 1'b1;
-        vectors_alt[16 * site +: 16] = vector;
+      vector = fail_vector(responses, site, shift.expected, mask_new);
+      if (settings_new.site_enable[site] && vector != 16'h0000) begin
+        flags_new[site] = 1'b1;
+        vectors_new[16 * site +: 16] = vector;
       end
     end
     flag_due.push_back(cycle + delay + FLAG_LATENCY - 1);
@@ -521,9 +521,9 @@ module lathe_rcu_tb;
     flag_value.push_back(flags);
     flag_pattern.push_back(pattern);
     flag_last.push_back(shift_index == pattern.length - 1);
-    flag_alt.push_back(flags_alt);
+    flag_value_new.push_back(flags_new);
     flag_vectors.push_back(vectors);
-    flag_vectors_alt.push_back(vectors_alt);
+    flag_vectors_new.push_back(vectors_new);
     flag_shift.push_back(shift_index);
     flag_bits_compared.push_back($countones(~mask) * $countones(pattern.settings.site_enable));
     flag_bits_failed.push_back(failed_bits);
@@ -555,8 +555,8 @@ module lathe_rcu_tb;
   // Fail flags
   function automatic void watch_flags();
     int latency;
-    logic use_alt;
-    use_alt = 1'b0;
+    logic use_new;
+    use_new = 1'b0;
     if (!flag_valid) begin
       if (flag_fail !== 16'h0000) begin
         fail($sformatf("flag_fail = %h while flag_valid is low, expected 0000", flag_fail));
@@ -586,51 +586,52 @@ module lathe_rcu_tb;
       return;
     end
     if (window_on) begin
-      win_flags++;
-      win_bits_compared += flag_bits_compared[0];
-      win_bits_failed += flag_bits_failed[0];
+      window_flags++;
+      window_bits_compared += flag_bits_compared[0];
+      window_bits_failed += flag_bits_failed[0];
     end
-    if (flag_alt[0] != flag_value[0]) begin
-      // A dual pattern's shift that tells the old settings from the new
+    if (flag_value_new[0] != flag_value[0]) begin
+      // Dual shift that tells the settings apart
       if (flag_fail === flag_value[0]) begin
         dual_old_count[flag_pattern[0].number]++;
-      end else if (flag_fail === flag_alt[0]) begin
+      end else if (flag_fail === flag_value_new[0]) begin
         dual_new_count[flag_pattern[0].number]++;
-        use_alt = 1'b1;
+        use_new = 1'b1;
       end else begin
         fail($sformatf("flag_fail of pattern %h shift %0d: expected %h (old settings) or %h (new settings), seen %h",
-                       flag_pattern[0].number, flag_shift[0], flag_value[0], flag_alt[0], flag_fail));
+                       flag_pattern[0].number, flag_shift[0], flag_value[0], flag_value_new[0], flag_fail));
       end
     end else begin
       if (flag_fail !== flag_value[0]) begin
         fail($sformatf("flag_fail of pattern %h: expected %h, seen %h", flag_pattern[0].number, flag_value[0], flag_fail));
       end
-      use_alt = dual_new_count.exists(flag_pattern[0].number) && dual_new_count[flag_pattern[0].number] > 0;
+      use_new = dual_new_count.exists(flag_pattern[0].number) && dual_new_count[flag_pattern[0].number] > 0;
     end
     flags_compared++;
-    void'(pop_flag(use_alt));
+    void'(pop_flag(use_new));
   endfunction
 
-  // Retire the oldest flag; its failing sites' entries join the expected fail log here, in shift order
-  function automatic logic pop_flag(logic use_alt = 1'b0);
+  // Retire the oldest flag and queue its expected log entries. The entries wait for the flag
+  // because only the flag shows which settings a dual pattern used.
+  function automatic logic pop_flag(logic use_new = 1'b0);
     rcu_pattern pattern;
     logic last;
     logic [255:0] vectors;
-    logic [255:0] vectors_alt;
+    logic [255:0] vectors_new;
     int shift_index;
     pattern = flag_pattern.pop_front();
     last = flag_last.pop_front();
     void'(flag_due.pop_front());
     void'(flag_edge.pop_front());
     void'(flag_value.pop_front());
-    void'(flag_alt.pop_front());
+    void'(flag_value_new.pop_front());
     vectors = flag_vectors.pop_front();
-    vectors_alt = flag_vectors_alt.pop_front();
+    vectors_new = flag_vectors_new.pop_front();
     shift_index = flag_shift.pop_front();
     void'(flag_bits_compared.pop_front());
     void'(flag_bits_failed.pop_front());
-    if (use_alt) begin
-      vectors = vectors_alt;
+    if (use_new) begin
+      vectors = vectors_new;
     end
     for (int site = 0; site < SITES; site++) begin
       if (vectors[16 * site +: 16] != 16'h0000) begin
@@ -646,7 +647,7 @@ module lathe_rcu_tb;
     return last;
   endfunction
 
-  // A pattern keeps the settings it latched for all of its shifts
+  // Check that a dual pattern kept either the old or the new settings
   function automatic void judge_dual(rcu_pattern pattern);
     int old_count;
     int new_count;
@@ -665,8 +666,8 @@ module lathe_rcu_tb;
     end
   endfunction
 
-  // Responses whose fail flags differ between two masks (or, with one mask, between two site enables):
-  // every site flips channels that only one mask masks, else channels that neither masks
+  // Build responses whose flags differ between the two masks, or between two site enables when the
+  // masks are equal. Each site flips channels masked by only one of the masks, or else by neither.
   function automatic logic [255:0] dual_responses(logic [15:0] expected, logic [15:0] mask_old, logic [15:0] mask_new);
     logic [255:0] responses;
     logic [15:0] region;
@@ -708,23 +709,23 @@ module lathe_rcu_tb;
     take_order(entry);
   endfunction
 
-  // Order between sites: with every queue non-empty, round robin serves the sites in turn
+  // Check the order between sites while every queue is non-empty
   function automatic void take_order(logic [63:0] entry);
     int site;
     int expected_site;
     site = int'(entry[29:26]);
-    if (rr_strict) begin
-      expected_site = (rr_last_site + 1) % SITES;
-      rr_strict_checked++;
+    if (strict_order) begin
+      expected_site = (last_site_served + 1) % SITES;
+      strict_order_checked++;
       if (site != expected_site) begin
         fail($sformatf("round robin: fail-log entry %0d since reset is from site %0d (pattern %h shift %0d), expected site %0d after site %0d with every queue non-empty",
-                       rr_strict_checked, site, entry[63:32], entry[25:16], expected_site, rr_last_site));
+                       strict_order_checked, site, entry[63:32], entry[25:16], expected_site, last_site_served));
       end
     end
-    if (rr_recording) begin
-      rr_recorded.push_back(entry);
+    if (recording_order) begin
+      recorded_entries.push_back(entry);
     end
-    rr_last_site = site;
+    last_site_served = site;
   endfunction
 
   function automatic void watch_egress();
@@ -750,7 +751,7 @@ module lathe_rcu_tb;
     egr_ready = ready;
     if (egr_valid && ready) begin
       if (window_on) begin
-        win_egress++;
+        window_egress++;
       end
       take_entry(egr_data);
     end else if (egr_valid) begin
@@ -774,7 +775,7 @@ module lathe_rcu_tb;
     ing_data = beat_queue[0];
     if (ing_ready === 1'b1) begin
       if (window_on) begin
-        win_ingress++;
+        window_ingress++;
       end
       outcome = model.accept(beat_queue[0]);
       if (verbose) begin
@@ -902,8 +903,8 @@ module lathe_rcu_tb;
         end
       end
       if (window_on) begin
-        win_cycles++;
-        win_stim += int'(stim_valid === 1'b1);
+        window_cycles++;
+        window_stimulus += int'(stim_valid === 1'b1);
       end
       watch_bist();
       watch_command_lag();
@@ -1258,13 +1259,13 @@ module lathe_rcu_tb;
     stream = new_stream();
     egress_ready_percent = 100;
 
-    // Every site fails every shift, so every queue stays non-empty from the first failing shift
-    // on: the arbiter must serve sites 0, 1, ..., 15, 0, ... from the reset (Lathe-RCU interface,
-    // "Fail capture, fail log and egress")
-    if (rr_last_site != -1) begin
-      fail($sformatf("site %0d served before the workload", rr_last_site));
+    // Every site fails every shift, so every queue stays non-empty once the first shift fails. The
+    // arbiter must then serve sites 0 to 15 in turn from the reset (Lathe-RCU interface, "Fail
+    // capture, fail log and egress").
+    if (last_site_served != -1) begin
+      fail($sformatf("site %0d served before the workload", last_site_served));
     end
-    rr_strict = 1'b1;
+    strict_order = 1'b1;
     for (int index = 0; index < patterns; index++) begin
       queue_seed_frame(index, random_seed());
       void'(queue_pattern(MAX_SHIFTS, index, FAIL_ALL, 0, stream));
@@ -1292,34 +1293,32 @@ module lathe_rcu_tb;
       fail($sformatf("only %0d patterns were timed", timed_patterns));
     end
     wait_traffic_done(20000);
-    note($sformatf("round robin: %0d fail-log entries in strict site order from site 0", rr_strict_checked));
-    if (rr_strict_checked < 1000) begin
-      fail($sformatf("only %0d entries checked for the round-robin order", rr_strict_checked));
+    note($sformatf("round robin: %0d fail-log entries in strict site order from site 0", strict_order_checked));
+    if (strict_order_checked < 1000) begin
+      fail($sformatf("only %0d entries checked for the round-robin order", strict_order_checked));
     end
-    rr_strict = 1'b0;
+    strict_order = 1'b0;
     end_run();
   endtask
 
-  // Activity per clk_core cycle between workload_start_ns and workload_end_ns, counted at each
-  // cycle's falling edge. The fail log's writes are not at a port: each entry that egress sends was
-  // written once, and with egr_ready high in every cycle the log's level is the same at both ends
-  // of the window (egress keeps up with the arbiter's one write a cycle), so the writes in the
-  // window are taken as the egress beats in it.
+  // Report activity per clk_core cycle in the workload window. The fail log's writes are not seen
+  // at a port, so they are counted as egress beats. This holds because egr_ready stays high and the
+  // log's level is the same at both ends of the window.
   function automatic void report_window();
     real cycles;
-    cycles = real'(win_cycles);
-    if (win_cycles == 0 || win_bits_compared == 0) begin
+    cycles = real'(window_cycles);
+    if (window_cycles == 0 || window_bits_compared == 0) begin
       fail("no activity counted in the workload window");
       return;
     end
-    $display("FIGURE workload_window_cycles %0d", win_cycles);
-    $display("FIGURE workload_ingress_beats_per_cycle %0.4f", real'(win_ingress) / cycles);
-    $display("FIGURE workload_stim_words_per_cycle %0.4f", real'(win_stim) / cycles);
-    $display("FIGURE workload_log_writes_per_cycle %0.4f", real'(win_egress) / cycles);
-    $display("FIGURE workload_egress_beats_per_cycle %0.4f", real'(win_egress) / cycles);
-    $display("FIGURE workload_compared_bits_failing_share %0.4f", real'(win_bits_failed) / real'(win_bits_compared));
+    $display("FIGURE workload_window_cycles %0d", window_cycles);
+    $display("FIGURE workload_ingress_beats_per_cycle %0.4f", real'(window_ingress) / cycles);
+    $display("FIGURE workload_stim_words_per_cycle %0.4f", real'(window_stimulus) / cycles);
+    $display("FIGURE workload_log_writes_per_cycle %0.4f", real'(window_egress) / cycles);
+    $display("FIGURE workload_egress_beats_per_cycle %0.4f", real'(window_egress) / cycles);
+    $display("FIGURE workload_compared_bits_failing_share %0.4f", real'(window_bits_failed) / real'(window_bits_compared));
     note($sformatf("window of %0d cycles: %0d ingress beats, %0d stimulus words, %0d egress beats (= fail-log writes), %0d flags, %0d of %0d compared bits failing",
-                   win_cycles, win_ingress, win_stim, win_egress, win_flags, win_bits_failed, win_bits_compared));
+                   window_cycles, window_ingress, window_stimulus, window_egress, window_flags, window_bits_failed, window_bits_compared));
   endfunction
 
   // Mixed pattern lengths without gaps
@@ -1794,7 +1793,7 @@ module lathe_rcu_tb;
     ring_settings.site_enable = {early_command[15:2], chain_reset[39:38]};
     check_configuration();
 
-    // SITE_ENABLE and MASK_DISABLE writes that land while a pattern starts
+    // Settings writes against a pattern start
     check_settings_latch();
 
     // Read-only and unmapped registers
@@ -1806,7 +1805,7 @@ module lathe_rcu_tb;
     end_run();
   endtask
 
-  // Beats held back and offered from a chosen time, to place a pattern's start against a ring update
+  // Hold beats back to place a pattern's start against a ring update
   logic [127:0] held_beats[$];
   real          release_at_ns = 0.0;
   real          released_ns = 0.0;
@@ -1840,18 +1839,21 @@ module lathe_rcu_tb;
     return number;
   endfunction
 
-  // One trial: pattern P (96 shifts) then Q (8 shifts) offered so that P's first stimulus word comes
-  // about 'offset' cycles after the update edge of a write from old_settings to new_settings.
-  // P must keep one of the two for all its shifts, and Q must use the new ones.
+  // Settings trials
   localparam int SWEEP_IDLE_RING_PERIODS = 12;
   real sweep_latency_ns = 0.0;
 
+  // Offer pattern P (96 shifts) and then Q (8 shifts) so that P's first stimulus word comes about
+  // offset cycles after the update edge. P must keep either the old or the new settings for all its
+  // shifts, and Q must use the new ones.
   task automatic settings_trial(settings_t old_settings, settings_t new_settings, int offset, output int measured,
                                 output int result);
     logic [31:0] p_number;
     logic [31:0] q_number;
     logic [39:0] command;
     real update_at;
+
+    // Write the new settings
     p_number = hold_dual_pattern(96, 0, old_settings, new_settings);
     q_number = hold_dual_pattern(8, 1, old_settings, new_settings);
     if (old_settings.site_enable != new_settings.site_enable) begin
@@ -1871,6 +1873,8 @@ module lathe_rcu_tb;
     ring_settings = new_settings;
     wait_traffic_done(5000);
     core_settings = new_settings;
+
+    // Judge P and Q
     measured = int'($ceil((first_stim_ns_of[p_number] - update_ns) / core_period_ns));
     result = dual_result_of[p_number];
     if (dual_result_of[q_number] != DUAL_NEW) begin
@@ -1891,9 +1895,8 @@ module lathe_rcu_tb;
     end
   endtask
 
-  // Sweep the pattern's start across the update edge of one kind of write, at one DELAY, and return the
-  // smallest offset (cycles from the update edge to P's first stimulus word) at which P takes the new
-  // value. Every P at a smaller offset must keep the old value, every P at this offset or later the new.
+  // Sweep P's start across the update edge of one kind of write at one DELAY. Return the smallest
+  // offset from the update edge to P's first stimulus word at which P takes the new value.
   task automatic settings_sweep(int delay, logic site_write, output int threshold);
     settings_t current;
     settings_t next;
@@ -1915,13 +1918,14 @@ module lathe_rcu_tb;
     queue_seed_frame(1, random_seed());
     wait_until_beats_sent(1000);
 
-    // Latency from offering a pattern on an idle core to its first stimulus word
+    // Measure the latency from release to first stimulus word
     number = hold_dual_pattern(8, 0, current, current);
     release_at_ns = $realtime;
     release_armed = 1'b1;
     wait_traffic_done(5000);
     sweep_latency_ns = first_stim_ns_of[number] - released_ns + core_period_ns / 2.0;
 
+    // Sweep the offsets
     for (int offset = -45; offset <= 45; offset += 6) begin
       offsets.push_back(offset);
     end
@@ -1953,7 +1957,7 @@ module lathe_rcu_tb;
       end
     end
 
-    // One switch point: no old value at or after the first new one
+    // Check for a single switch point
     foreach (measured_list[index]) begin
       if (result_list[index] == DUAL_OLD && measured_list[index] >= first_new) begin
         fail($sformatf("%s at D = %0d: pattern starting %0d cycles after the update edge kept the old value, one starting %0d cycles after took the new",
@@ -1965,15 +1969,14 @@ module lathe_rcu_tb;
                      last_old, first_new));
     end
     threshold = first_new;
-    note($sformatf("%s at D = %0d: %0d trials; P keeps the old value up to %0d cycles and takes the new from %0d cycles between update edge and first stimulus word",
+    note($sformatf("%s at D = %0d: over %0d trials P keeps the old value up to %0d cycles and takes the new from %0d cycles between update edge and first stimulus word",
                    kind, delay, measured_list.size(), last_old, first_new));
   endtask
 
-  // The ring interface samples MASK_DISABLE and SITE_ENABLE when a pattern starts in the compare stream,
-  // which replays the stimulus stream D cycles later, and the pattern keeps them for all its shifts
-  // (Lathe-RCU interface, "Ring"; specification, DR-5). A write that lands after the pattern's
-  // stimulus start but before its compare start is therefore used by that pattern: the latest update
-  // edge that the pattern still takes moves D cycles later with D.
+  // MASK_DISABLE and SITE_ENABLE are sampled when a pattern starts in the compare stream, D cycles
+  // after its stimulus start, and are kept for all its shifts (Lathe-RCU interface, "Ring", and
+  // Lathe-RCU design review, DR-5). A write that lands between the two starts is therefore used by
+  // the pattern, and the switch point must move by the change in D.
   task automatic check_settings_latch();
     string kind_names[2];
     int threshold[2][2];
@@ -1986,10 +1989,10 @@ module lathe_rcu_tb;
         settings_sweep(delays[index], kind == 0, threshold[kind][index]);
       end
       shift = threshold[kind][1] - threshold[kind][0];
-      note($sformatf("%s: a pattern whose first stimulus word came %0d to %0d cycles after the update edge compared with the old value at D = %0d but with the new at D = %0d: the write landed after its stimulus start and before its compare start",
+      note($sformatf("%s: a pattern whose first stimulus word came %0d to %0d cycles after the update edge compared with the old value at D = %0d but with the new at D = %0d, because the write landed after its stimulus start and before its compare start",
                      kind_names[kind], threshold[kind][0], threshold[kind][1] - 1, delays[1], delays[0]));
       if (shift < delays[0] - delays[1] - 1 || shift > delays[0] - delays[1] + 1) begin
-        fail($sformatf("%s is latched %0d cycles later at D = %0d than at D = %0d, expected %0d: it must be sampled when the pattern starts in the compare stream, D cycles after its stimulus start",
+        fail($sformatf("%s is latched %0d cycles later at D = %0d than at D = %0d, expected %0d because it must be sampled when the pattern starts in the compare stream, D cycles after its stimulus start",
                        kind_names[kind], shift, delays[0], delays[1], delays[0] - delays[1]));
       end
     end
@@ -2060,10 +2063,10 @@ module lathe_rcu_tb;
     end_run();
   endtask
 
-  // Round robin over the non-empty queues, continuing after the last site served. Each burst is one
-  // shift on which a random set of sites fails, or two shifts in a row on which the same set fails;
-  // bursts are far enough apart that each is served whole before the next arrives, so the order
-  // between sites does not depend on when within a cycle an entry reaches its queue.
+  // Check round robin over the non-empty queues, continuing after the last site served. Each burst
+  // fails a random set of sites on one shift or on two shifts in a row. The bursts are spaced so that
+  // each is served whole before the next arrives, because the order would otherwise depend on when
+  // within a cycle an entry reaches its queue.
   task automatic check_round_robin_bursts();
     settings_t settings;
     logic [31:0] number;
@@ -2082,6 +2085,8 @@ module lathe_rcu_tb;
     ingress_gap_percent = 0;
     egress_ready_percent = 100;
     spacing = 48;
+
+    // Plan the bursts and their expected order
     sets = '{16'hFFFF, 16'h0001, 16'h4000, 16'h8001, 16'h0810, 16'hFFFF};
     doubles = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1};
     for (int index = sets.size(); index < 20; index++) begin
@@ -2090,7 +2095,7 @@ module lathe_rcu_tb;
       doubles.push_back($urandom_range(1, 0) == 1);
     end
     number = queue_pattern(spacing * sets.size(), 0, FAIL_PLAN, 0, 0);
-    pointer = rr_last_site;
+    pointer = last_site_served;
     foreach (sets[burst]) begin
       for (int round = 0; round <= int'(doubles[burst]); round++) begin
         plan_sites[{number, 32'(spacing * burst + round)}] = sets[burst];
@@ -2104,39 +2109,44 @@ module lathe_rcu_tb;
         end
       end
     end
-    note($sformatf("%0d bursts, %0d entries, after site %0d", sets.size(), expected_order.size(), rr_last_site));
-    rr_recorded.delete();
-    rr_recording = 1'b1;
+    note($sformatf("%0d bursts, %0d entries, after site %0d", sets.size(), expected_order.size(), last_site_served));
+
+    // Record the order at egress
+    recorded_entries.delete();
+    recording_order = 1'b1;
     wait_traffic_done(5000);
-    rr_recording = 1'b0;
+    recording_order = 1'b0;
+
+    // Compare with the expected order
     mismatch = -1;
     for (int index = 0; index < expected_order.size() && mismatch < 0; index++) begin
-      if (index >= rr_recorded.size()) begin
+      if (index >= recorded_entries.size()) begin
         mismatch = index;
       end else begin
-        seen = {rr_recorded[index][63:32], 2'b00, rr_recorded[index][29:16]};
+        seen = {recorded_entries[index][63:32], 2'b00, recorded_entries[index][29:16]};
         if (seen != expected_order[index]) begin
           mismatch = index;
         end
       end
     end
-    if (mismatch < 0 && rr_recorded.size() != expected_order.size()) begin
+    if (mismatch < 0 && recorded_entries.size() != expected_order.size()) begin
       mismatch = expected_order.size();
     end
     if (mismatch >= 0) begin
       fail($sformatf("round robin: fail-log entry %0d of the bursts is %s, expected site %0d shift %0d (sites in order: seen %s, expected %s)",
                      mismatch,
-                     mismatch < rr_recorded.size() ? $sformatf("site %0d shift %0d", rr_recorded[mismatch][29:26],
-                                                              rr_recorded[mismatch][25:16]) : "missing",
+                     mismatch < recorded_entries.size() ? $sformatf("site %0d shift %0d", recorded_entries[mismatch][29:26],
+                                                                    recorded_entries[mismatch][25:16]) : "missing",
                      mismatch < expected_order.size() ? int'(expected_order[mismatch][15:10]) : -1,
                      mismatch < expected_order.size() ? int'(expected_order[mismatch][9:0]) : -1,
-                     site_list(rr_recorded, mismatch), expected_site_list(expected_order, mismatch)));
+                     site_list(recorded_entries, mismatch), expected_site_list(expected_order, mismatch)));
     end else begin
-      note($sformatf("round robin: %0d entries of %0d bursts in the expected order between sites", rr_recorded.size(),
+      note($sformatf("round robin: %0d entries of %0d bursts in the expected order between sites", recorded_entries.size(),
                      sets.size()));
     end
   endtask
 
+  // List the sites around a mismatch
   function automatic string site_list(logic [63:0] entries[$], int around);
     string text;
     text = "";
@@ -2159,10 +2169,10 @@ module lathe_rcu_tb;
     return text;
   endfunction
 
-  // DROP_COUNT saturates at 65,535. With egress stalled the log fills and the arbiter stops, so once
-  // every queue is full each failing shift of a site is one drop. Stage 1 brings every site to some
-  // 64,400 drops; the counts are then read while nothing moves, and stage 2 fails each site on
-  // exactly as many more shifts as take it to 65,534, 65,535, 65,536 or beyond.
+  // Check that DROP_COUNT saturates at 65,535. With egress stalled the log fills and the arbiter
+  // stops, so each failing shift at a full queue is one drop. Stage 1 brings every site to about
+  // 64,400 drops, which are read while nothing moves. Stage 2 then fails each site on just enough
+  // shifts to reach 65,534, 65,535, 65,536 or more.
   task automatic check_drop_saturation();
     logic [6:0] addresses[$];
     logic [31:0] values[$];
@@ -2179,12 +2189,16 @@ module lathe_rcu_tb;
     for (int index = 0; index < 4; index++) begin
       queue_seed_frame(index, random_seed());
     end
+
+    // Stage 1 with egress stalled
     ingress_gap_percent = 0;
     egress_ready_percent = 0;
     for (int index = 0; index < 63; index++) begin
       void'(queue_pattern(MAX_SHIFTS, index % 4, FAIL_ALL, 0, 0));
     end
     wait_compares_done(80000);
+
+    // Read the counts and plan stage 2
     for (int site = 0; site < SITES; site++) begin
       addresses.push_back(REG_DROP_COUNT + 7'(site));
     end
@@ -2201,10 +2215,10 @@ module lathe_rcu_tb;
         target[site] = counted[site];
       end
     end
-    note($sformatf("stage 1: DROP_COUNT of site 0 reads %0d after %0d failing shifts; %0d to %0d more drops planned",
+    note($sformatf("stage 1: DROP_COUNT of site 0 reads %0d after %0d failing shifts, with %0d to %0d more drops planned",
                    counted[0], expected_entries[0].size(), need[0], need[SITES - 1]));
 
-    // Stage 2: site s fails on the first need[s] shifts
+    // Fail site s on the first need[s] shifts of stage 2
     for (int first = 0; first < 2 * MAX_SHIFTS; first += MAX_SHIFTS) begin
       number = queue_pattern(MAX_SHIFTS, first / MAX_SHIFTS, FAIL_PLAN, 0, 0);
       for (int shift = 0; shift < MAX_SHIFTS; shift++) begin
@@ -2217,17 +2231,19 @@ module lathe_rcu_tb;
       end
     end
     wait_compares_done(5000);
+
+    // Check the saturated counts
     ring_read_list(addresses, values);
     for (int site = 0; site < SITES; site++) begin
       if (values[site] !== 32'(target[site] > 65535 ? 65535 : target[site])) begin
-        fail($sformatf("DROP_COUNT of site %0d reads %0d after %0d drops (%0d, then %0d more at a full queue), expected %0d: the count saturates at 65,535",
+        fail($sformatf("DROP_COUNT of site %0d reads %0d after %0d drops (%0d, then %0d more at a full queue), expected %0d with saturation at 65,535",
                        site, values[site], target[site], counted[site], need[site], target[site] > 65535 ? 65535 : target[site]));
       end
     end
     note($sformatf("stage 2: DROP_COUNT reads %0d, %0d, %0d and %0d for sites 0 to 3 after %0d, %0d, %0d and %0d drops",
                    values[0], values[1], values[2], values[3], target[0], target[1], target[2], target[3]));
 
-    // Drain; end_run then checks that every failing shift was sent or counted
+    // Drain the log before end_run checks that each failing shift was sent or counted
     egress_ready_percent = 100;
     wait_traffic_done(5000);
   endtask

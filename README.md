@@ -67,14 +67,29 @@ RTL simulation:
   zero-delay model every output is the same in every cycle, so the mutant is
   equivalent in RTL simulation.
 
-The bench does not check the round-robin order between sites (only the
-order within each site), the counters' saturation at 65,535, the lag of the
-ring handshake for any write but `BIST_START` (whose bound it checks at
-`ing_ready`), the eight-period bound of a write that finds a transfer pending,
-a `SITE_ENABLE` or `MASK_DISABLE` write that lands between
-a pattern's stimulus start and its compare start, or scan and `test_mode`.
-Verilator is a two-state simulator, so the bench's unknown-value checks
-cannot fire there; `scripts/sim_four_state.sh` covers that in Icarus.
+The bench checks the round-robin order between sites. In `test=workload`,
+where every queue stays non-empty, the fail log must come out as sites 0, 1,
+..., 15, 0, ... from the reset. In `test=backpressure`, bursts on random sets
+of sites must be served over the non-empty queues in turn, continuing after
+the last site served. `test=backpressure` also drives each site to 65,534,
+65,535, 65,536 and more drops with the log full and reads every `DROP_COUNT`,
+which must stop at 65,535. `test=ring_reset` sweeps a pattern's start across
+the update edge of `SITE_ENABLE` and `MASK_DISABLE` writes at D = 16 and
+D = 1. Each pattern must keep one value for all its shifts, the next pattern
+must take the new one, and the latest write that a pattern still takes must
+move with D, as latching at the pattern's start in the compare stream
+requires. The workload run also reports its activity in the power window as
+figures (ingress beats, stimulus words, fail-log writes and egress beats a
+cycle, and the share of compared bits that fail).
+
+The bench does not check the saturation of `INVALID_SEED_COUNT` and
+`FRAME_ERROR_COUNT` at 65,535, the lag of the ring handshake for any write but
+`BIST_START` (whose bound it checks at `ing_ready`), the eight-period bound of
+a write that finds a transfer pending, or scan and `test_mode`. Its workload
+run fills the pattern buffer before the power window, so ingress takes 0.395
+beats a cycle in the window rather than the 0.5 of a stream that never
+stalls. Verilator is a two-state simulator, so the bench's unknown-value
+checks cannot fire there; `scripts/sim_four_state.sh` covers that in Icarus.
 
 ## RTL freeze
 
