@@ -125,9 +125,6 @@ foreach pass {1 2} {
   global_route -congestion_iterations 15 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired_$pass.rpt
 
-  # Repair antennas with a margin on the ratio, since later repairs and ECOs lengthen some nets again
-  repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -allow_congestion
-
   # Report the pass on its new routes
   estimate_parasitics -global_routing
   foreach corner {slow fast} {
@@ -136,6 +133,11 @@ foreach pass {1 2} {
       [expr {1e9 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
   }
 }
+
+# Repair antennas once, after the last repair, with a margin on the ratio, since later repairs and
+# ECOs lengthen some nets again. A repair_design after this step stopped on the jumpers that it
+# inserts (EST-0104, inconsistent parasitics state).
+repair_antennas -iterations 5 -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
