@@ -1,7 +1,7 @@
 # Lathe-RCU hand-off views
 
 # Hand-off views of the final database: GDS, LEF, Liberty at each corner in a session of its own,
-# netlist, SPEF and a stand-alone SDC for each mode
+# netlist, sign-off's SPEF at each corner and a stand-alone SDC for each mode
 # The timing views are written without set_driving_cell, because write_timing_model adds the
 # driver's delay at clk_core to every arc and so makes the clock-to-output times look later than they are
 .PHONY: views views-check views-check-fault views-arcs views-lef-check
@@ -14,6 +14,10 @@ views_orfs = $(MAKE) --no-print-directory -C $(ORFS_DIR) DESIGN_CONFIG=$(BACKEND
 	WORK_HOME=$(VIEWS_WORK) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(VIEWS_WORK)/logs REPORTS_DIR=$(VIEWS_WORK)/reports \
 	OBJECTS_DIR=$(VIEWS_WORK)/objects
 
+# Sign-off's extraction of the final database, which the models, the SDCs' reference pins and the
+# hand-off SPEFs come from. VIEWS_PARASITICS names another sign-off extraction of the same database.
+VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+
 # The mode SDCs source sign-off's port budget helper, which the chip level does not have. Each is
 # rewritten on the final database with the reference pins that at_mean_arrival picks at all three corners.
 views: $(ECO_RESULTS)/6_final.gds
@@ -21,15 +25,16 @@ views: $(ECO_RESULTS)/6_final.gds
 	sed '/^set_driving_cell/d' flow/constraints/lathe_rcu_func.sdc > $(VIEWS_DIR)/lathe_rcu_model.sdc
 	for corner in $(VIEWS_CORNERS); do \
 	  $(views_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/lathe_rcu_model.sdc || exit 1; \
+	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/lathe_rcu_model.sdc \
+	    VIEW_SPEF_DIR=$(abspath $(VIEWS_PARASITICS)) || exit 1; \
 	done
 	for mode in $(VIEWS_MODES); do \
 	  $(views_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
-	    CORNERS="$(VIEWS_CORNERS)" VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) || exit 1; \
+	    CORNERS="$(VIEWS_CORNERS)" VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) VIEW_SPEF_DIR=$(abspath $(VIEWS_PARASITICS)) || exit 1; \
 	done
 	rm -f $(VIEWS_DIR)/lathe_rcu.sdc
 	cp $(ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/lathe_rcu.gds
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/lathe_rcu.spef
+	for corner in $(VIEWS_CORNERS); do cp $(VIEWS_PARASITICS)/$${corner}_*.spef $(VIEWS_DIR)/lathe_rcu_$$corner.spef || exit 1; done
 	ls -l $(VIEWS_DIR)
 
 # Kit files that the chip level has besides the views
@@ -52,7 +57,7 @@ views-check:
 	mkdir -p $(VIEWS_WORK)/check
 	for mode in $(VIEWS_MODES); do \
 	  VIEWS_MODE=$$mode VIEWS_SDC=$(VIEWS_SDC_DIR)/lathe_rcu_$$mode.sdc VIEWS_NETLIST=$(VIEWS_DIR)/lathe_rcu.v \
-	  VIEWS_SPEF=$(VIEWS_DIR)/lathe_rcu.spef VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_LIBS="$(VIEWS_SLOW_LIBS)" \
+	  VIEWS_SPEF=$(VIEWS_DIR)/lathe_rcu_slow.spef VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_LIBS="$(VIEWS_SLOW_LIBS)" \
 	    $(VIEWS_OPENROAD) -log $(VIEWS_WORK)/check/$$mode.log flow/scripts/check_views_sdc.tcl || exit 1; \
 	done
 
@@ -61,10 +66,8 @@ views-check-fault:
 	scripts/check_views_faults.sh $(VIEWS_DIR) $(VIEWS_WORK)/faults
 
 # Port arcs of each Liberty model against the block's own timing on sign-off's extraction of that
-# corner. A second session times the block as write_timing_model sees it (the views' SPEF, no driving
-# cell, no derates), which must give the model's values. VIEWS_PARASITICS names another sign-off
-# extraction of the same database.
-VIEWS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+# corner. A second session times the block as write_timing_model sees it (no driving cell, no
+# derates), which must give the model's values.
 views-arcs:
 	mkdir -p $(VIEWS_WORK)/arcs
 	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $(VIEWS_DIR)/lathe_rcu_func.sdc > $(VIEWS_WORK)/arcs/lathe_rcu_modelled.sdc
@@ -75,7 +78,7 @@ views-arcs:
 	    fast) extraction=fast_1p32V_m40C; libs="$(VIEWS_FAST_LIBS)";; \
 	  esac; \
 	  for session in block:$(VIEWS_PARASITICS)/$$extraction.spef:$(VIEWS_DIR)/lathe_rcu_func.sdc \
-	      modelled:$(VIEWS_DIR)/lathe_rcu.spef:$(VIEWS_WORK)/arcs/lathe_rcu_modelled.sdc; do \
+	      modelled:$(VIEWS_DIR)/lathe_rcu_$$corner.spef:$(VIEWS_WORK)/arcs/lathe_rcu_modelled.sdc; do \
 	    name=$${session%%:*}; files=$${session#*:}; \
 	    VIEWS_CORNER=$$corner VIEWS_SPEF=$${files%%:*} VIEWS_SDC=$${files#*:} VIEWS_NETLIST=$(VIEWS_DIR)/lathe_rcu.v \
 	    VIEWS_LEFS="$(VIEWS_LEFS)" VIEWS_LIBS="$$libs" VIEWS_OUT=$(VIEWS_WORK)/arcs/$${name}_$$corner.tsv \

@@ -9,8 +9,13 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
-puts "Views: $corner timing from 6_final.odb, 6_final.spef and [file tail $::env(VIEW_SDC)]"
+# Read sign-off's extraction of this corner, which the block's own timing uses too
+set spef [lindex [glob -nocomplain $::env(VIEW_SPEF_DIR)/${corner}_*.spef] 0]
+if {$spef eq ""} {
+  error "Views: no $corner SPEF in $::env(VIEW_SPEF_DIR); run make signoff first"
+}
+read_spef $spef
+puts "Views: $corner timing from 6_final.odb, [file tail $spef] and [file tail $::env(VIEW_SDC)]"
 
 # Write the model without the source latency, which the chip's own tree supplies
 set_clock_latency -source 0 [all_clocks]
