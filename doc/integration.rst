@@ -8,10 +8,9 @@ on the south edge and its ten supply taps on the north edge. The ports,
 frame formats and ring registers are given in "Lathe-RCU interface", and the
 budgets behind the constraints in "Lathe-RCU specification".
 
-The figures below come from the release database of run 12 after its antenna
+The figures below come from the final database of run 12 after its antenna
 stage, with sign-off's extraction of that database. Each table names the run
-that made its figures, and a row marked "not yet measured" is waiting for the
-run that it names.
+that made its figures.
 
 Outline and placement
 ---------------------
@@ -555,30 +554,28 @@ enables of the 200 clock gates). The scan stitch of run 12 built a buffer
 tree for each clock domain under its port buffer, four levels deep for
 ``clk_core`` and three for ``clk_ring``. The specification gives every port
 8 ns of the 20 ns shift period, which leaves the tree 20 - 8 - 0.25 =
-11.75 ns inside the block. In run 12's constraints ``scan_en`` is held at 1
-in ``shift`` and at 0 in ``func`` and ``bist``, so sign-off did not time it.
-The flow is being changed so that ``scan_en`` is timed in ``shift`` against
-both clocks, and run 13 will give the figures.
+11.75 ns inside the block. Run 12's constraints held ``scan_en`` at 1 in
+``shift`` and at 0 in ``func`` and ``bist``, so sign-off did not time it.
+From run 13 ``shift`` leaves it free, so its paths to every enable are timed
+against both clocks, together with the capture paths at 20 ns. The table
+gives run 12's database under those constraints (``make scan-enable``).
 
-.. list-table:: ``scan_en`` timing
+.. list-table:: ``scan_en`` timing in ``shift``, run 12, antenna stage
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - Value
-     - Run
-   * - Input budget in ``shift``, from the mean clock arrival
-     - 8 ns of 20 ns
-     - constraints
-   * - Timed at sign-off
-     - no, held constant in every mode
-     - run 12, antenna stage
-   * - Setup and hold slack in ``shift``
-     - not yet measured
-     - run 13, to be filled
-   * - Insertion delay from the pin to the scan enables (min, max)
-     - not yet measured
-     - run 13, to be filled
+     - Slow
+     - Fast
+   * - Worst setup slack
+     - +6.891 ns
+     - +9.918 ns
+   * - Worst hold slack
+     - +1.026 ns
+     - +0.380 ns
+   * - Insertion delay from the pin to the enables (earliest, latest)
+     - 1.042 ns, 3.055 ns
+     - 0.476 ns, 1.208 ns
 
 Keep ``scan_en`` low and steady in functional use and during memory BIST.
 
@@ -659,11 +656,12 @@ Views and modes
      - Abstract: size, pins, taps and the obstruction on Metal1 to TopMetal1
    * - ``lathe_rcu_slow.lib``, ``lathe_rcu_typ.lib``, ``lathe_rcu_fast.lib``
      - Timing models, one corner each, from the functional constraints without
-       the input driver and with zero source latency
+       the input driver and with zero source latency, on sign-off's extraction
+       of that corner
    * - ``lathe_rcu.v``
-     - Netlist
-   * - ``lathe_rcu.spef``
-     - Parasitics of the netlist
+     - Netlist, with the antenna diodes that the SPEF names
+   * - ``lathe_rcu_slow.spef``, ``lathe_rcu_typ.spef``, ``lathe_rcu_fast.spef``
+     - Sign-off's extraction of the netlist, one corner each
    * - ``lathe_rcu_func.sdc``, ``lathe_rcu_shift.sdc``, ``lathe_rcu_bist.sdc``
      - Constraints, one for each mode, each standing alone
 
@@ -691,19 +689,73 @@ Views and modes
    * - ``lathe_rcu_shift.sdc``
      - both 20 ns
      - 1
-     - 1 in run 12, free from run 13
-     - Scan shift. 8 ns for every port
+     - free
+     - Scan shift and capture at 20 ns. 8 ns for every port, ``scan_en``
+       against both clocks
 
 Each SDC gives its port delays from the mean clock arrival of the block, as
-described under Clocks, and bounds the crossings between the two clocks and
-the reset paths with maximum delays. Use the SDC of a mode with the netlist
+described under Clocks, through ``-reference_pin`` on the register clock pin
+nearest that mean, and propagates the clocks. It bounds the crossings between
+the two clocks and the reset paths with maximum delays, each with its reason
+as a comment. Each SDC was read back in a fresh OpenROAD session with the
+views alone (``make views-check``): every command matched its objects and no
+endpoint was left unconstrained (run 12, antenna stage). Use the SDC of a mode with the netlist
 and SPEF to time the block alone, or to time across it flat.
 
 The Liberty models are the functional view. They have no arcs for
 ``scan_en`` and ``test_mode``, which the functional constraints hold
 constant, and only recovery arcs for the resets. Shift and memory BIST at the
 chip level are therefore timed with the netlist, the SPEF and the SDC of the
-mode.
+mode. Time the models with propagated clocks, since with ideal clocks the
+timer drops their clock-tree delay.
+
+The models leave out the block's 5% on-chip variation and the slew that the
+input driver puts on ``clk_core``, so they are optimistic against the block's
+own timing. ``make views-arcs`` compares them with the block on sign-off's
+extraction, at the worst pin of each port (run 12, antenna stage).
+
+.. list-table:: Model against block, slow corner (ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arc
+     - Model
+     - Block
+     - Difference
+   * - ``resp_data`` setup
+     - -0.869
+     - -0.798
+     - -0.071
+   * - ``resp_data`` hold
+     - 1.957
+     - 2.169
+     - -0.213
+   * - ``egr_ready`` setup
+     - 0.588
+     - 0.811
+     - -0.223
+   * - ``ing_ready`` clock to output, max
+     - 3.518
+     - 3.821
+     - -0.303
+   * - ``flag_valid`` clock to output, max
+     - 3.414
+     - 3.710
+     - -0.297
+   * - ``egr_valid`` clock to output, max
+     - 3.593
+     - 3.799
+     - -0.206
+   * - ``stim_valid`` clock to output, max
+     - 3.730
+     - 4.042
+     - -0.312
+
+At typical the differences are at most 0.17 ns and at fast at most 0.14 ns.
+Each output has one clock-to-output arc, so the model is later than the
+block's earliest output by up to 0.15 ns at slow, which is optimistic for
+hold at your registers. Derate the arcs by your own on-chip variation, or
+time the block flat with the netlist and SPEF where the margin matters.
 
 Known limits
 ------------
@@ -715,11 +767,9 @@ Known limits
    * - Limit
      - Figure
      - Run
-   * - The Liberty models and the SPEF view are written from the flow's own
-       extraction of the final database, while sign-off and the clock table
-       above use sign-off's extraction of each corner. The figure compares the
-       mean ``clk_core`` insertion at slow without the input driver.
-     - 2.296 ns on the flow's extraction, 2.350 ns on sign-off's
+   * - The Liberty models leave out the block's 5% on-chip variation and the
+       ``clk_core`` driver slew (see Views and modes).
+     - up to 0.31 ns early on clock to output at slow
      - run 12, antenna stage
    * - The kit ships the SRAMs' fast model at -55 C only, so the fast corner
        pairs it with the standard cells at -40 C.
@@ -759,15 +809,14 @@ Known limits
      - 11,263 of 11,263 flops shifted and 11 of 11 SRAMs passed. Fault
        coverage not measured.
      - run 12, antenna stage
-   * - ``scan_en`` was not timed at sign-off, and scan capture with
-       ``test_mode`` high is not a mode of the constraints.
-     - not timed
-     - run 12, and run 13 to be filled
+   * - ``scan_en`` was held by case analysis at sign-off in run 12. From run
+       13 it is free in ``shift`` and timed with the capture paths at 20 ns.
+     - run 12's database under the new constraints: setup +6.891 ns, hold
+       +1.026 ns at slow, hold +0.380 ns at fast
+     - run 12, antenna stage
    * - The share of the supply current at each tap was not measured.
      - not measured
      -
-   * - The standalone SDC of each mode is new. The views of run 12 held the
-       functional SDC alone, which sources a helper of the sign-off tools that
-       the chip level does not have.
+   * - The SDCs were read back at the slow corner only.
      -
-     - next ``make views``
+     - run 12, antenna stage

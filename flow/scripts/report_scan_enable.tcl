@@ -23,18 +23,20 @@ foreach {kind delay} {setup max hold min} {
 report_checks -from [get_ports scan_en] -path_delay max -format full_clock_expanded -fields {fanout cap slew}
 report_checks -from [get_ports scan_en] -path_delay min -format full_clock_expanded
 
-# Measure the insertion delay from the port with the input delay at zero and no reference pin,
-# so that each endpoint's arrival is the tree's own delay
-set_input_delay 0.0 -clock clk_core [get_ports scan_en]
-set_input_delay 0.0 -clock clk_ring -add_delay [get_ports scan_en]
+# Measure the insertion delay of each path as its arrival at the enable less its arrival at the port
 foreach delay {max min} {
   set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 1e30]
-  set arrivals [lsort -real [lmap path $paths {get_property [lindex [get_property $path points] end] arrival}]]
+  set insertions {}
+  foreach path $paths {
+    set points [get_property $path points]
+    lappend insertions [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+  }
+  set insertions [lsort -real $insertions]
   set enables [lsort -unique [lmap path $paths {get_full_name [get_property $path endpoint]}]]
-  if {![llength $arrivals]} {
+  if {![llength $insertions]} {
     error "Scan enable: no $delay path to time the insertion delay"
   }
   puts [format "Scan enable: %s insertion delay to %d enables, %.3f to %.3f ns" $delay [llength $enables] \
-    [lindex $arrivals 0] [lindex $arrivals end]]
+    [lindex $insertions 0] [lindex $insertions end]]
 }

@@ -16,18 +16,16 @@ by 1769.04 um, supply wires hidden): the three SRAM strips in the north half,
 `u_seed` at the west end of the logic band, the lanes under the response pins
 and all 529 signal pins on the south edge.
 
-**The block is signed off: SIGNOFF PASS.** Run 12 took the frozen RTL from
-synthesis to a routed, streamed GDS with no router marker and no antenna
-violation, then through two ECO rounds, an electrical stage and a third ECO
-round, each on sign-off's extraction of the database before it, and last an
-antenna stage that puts a diode on 16 SRAM input nets (`make eco`). The whole
-`signoff run` on the final database (`make signoff`) passed every check: DRC
-with the kit's main decks (its extra rules are left out, see Tools), LVS, the
-grid, IR, clocks, routing, antenna, the electrical limits, and setup and hold
-in every mode and at every corner. `signoff/pending` is empty. The project's
-own checks on the final netlist and the IR run passed, and so did the strict
-antenna probe on the final GDS (see Tools). The runs and their figures are
-recorded in `runs/routed_run12.rst`.
+**Sign-off status: not yet signed off in one run.** Run 12 reached SIGNOFF
+PASS, but on a database built stage by stage. Its later ECO stages (two ECO
+rounds, an electrical stage, a third round and an antenna stage) were started
+by hand, and the sign-off configuration was pointed at each stage in turn.
+The specification signs the block off only on one `make signoff` from a clean
+checkout that ends in SIGNOFF PASS with the project's own checks passing, and
+that run is open. The flow has since been changed so that such a run fits in
+five hours (run 13, `runs/routed_run13.rst`). The figures below are run 12's
+until that run lands. The runs and their figures are recorded in
+`runs/routed_run12.rst`.
 
 ## Targets
 
@@ -162,8 +160,9 @@ whose gates inside the SRAMs were over the ratio (`runs/routed_run12.rst`).
 Sign-off's notes give a stricter form of the kit's antenna deck, which counts
 no driver that joins a net only through a higher metal and so also reads the
 wires inside the SRAMs up to their first gate. `make antenna-probe` runs it.
-It is the project's own probe, not a sign-off check, and its list of SRAM pins
-drives the antenna stage of the ECO.
+It is the project's own probe, not a sign-off check. `make signoff` runs it
+beside sign-off, and its list of SRAM pins (`flow/antenna_sram_pins.txt`)
+gives the nets that get a diode before global routing.
 
 ## Make targets
 
@@ -175,11 +174,14 @@ drives the antenna stage of the ECO.
 | `check-floorplan`, `check-floorplan-fault` | floorplan and scan targets, and the same check on damaged copies |
 | `timing`, `picture` | placed timing report and the layout picture |
 | `stitch`, `cts`, `grt`, `route`, `gds` | back-end stages in `build/lathe_rcu/backend/`, from the placed database |
-| `views` | hand-off views of the final database: GDS, LEF, Liberty (slow, typical, fast, each in a run of its own and written without the SDC's driving cell), netlist, SPEF, SDC |
-| `eco` | two ECO rounds of `flow/scripts/eco.tcl`, the electrical stage of `flow/scripts/eco_electrical.tcl` and a third round of `eco.tcl`, each on sign-off's extraction of the database before it, then the antenna stage of `flow/scripts/eco_antenna.tcl` (`build/lathe_rcu/backend/eco`, `eco_2`, `eco_electrical`, `eco_3`, `eco_antenna`), each finished and streamed |
+| `views` | hand-off views of the final database: GDS, LEF, Liberty (slow, typical, fast, each in a run of its own and written without the SDC's driving cell), netlist with the antenna diodes, SPEF, and a stand-alone SDC for each mode |
+| `views-check`, `views-check-fault`, `views-arcs`, `views-lef-check` | the SDCs read back on the views alone, the same checks on damaged copies, the models' port arcs against the block's own timing, and the abstract's taps, pin order and top layer |
+| `eco` | two rounds of `flow/scripts/eco.tcl`, each on sign-off's extraction of the database before it (`build/lathe_rcu/backend/eco`, `eco_2`), then the final report and GDS of the second |
 | `sram-clock` | the SRAM clock pins' lead on their launch and capture registers at slow and fast, from sign-off's extraction of the final database (after `make signoff`) |
+| `scan-enable` | `scan_en` slack and insertion delay in `shift` at slow and fast, from sign-off's extraction of the final database (after `make signoff`) |
+| `clock-insertion` | clock insertion delay from `clk_core` and `clk_ring` to the registers at slow, typical and fast (after `make signoff`) |
 | `antenna-probe` | the kit's antenna deck in the stricter form of sign-off's notes on the final GDS (about 30 minutes); it fails on any gate over the ratio and then lists the SRAM pins beside those gates for `flow/antenna_sram_pins.txt` |
 | `ir-pictures` | `runs/lathe_rcu_ir_vdd.png` and `runs/lathe_rcu_ir_vss.png`, the static drop on Metal1 from the node voltages of the last `make signoff` |
 | `routed-picture` | `runs/lathe_rcu_routed.png`, the final layout without supply wires |
-| `signoff` | the whole `signoff run` on the final database, then the project's own checks; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
+| `signoff` | the whole `signoff run` on the final database with the strict antenna probe beside it, then the project's own checks and the `scan-enable` and `sram-clock` reports; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
 | `check-four-state`, `check-bist-netlist`, `check-scan`, `check-current-density`, `check-own-faults` | the project's own checks |
