@@ -5,7 +5,7 @@ BACKEND_CONFIG ?= $(CURDIR)/flow/config.mk
 BACKEND_PLACED ?= $(CURDIR)/build/lathe_rcu/results/3_place.odb
 BACKEND_WORK ?= $(CURDIR)/build/lathe_rcu/backend
 BACKEND_RESULTS = $(BACKEND_WORK)/results
-FINAL_WORK = $(BACKEND_WORK)/eco_2
+FINAL_WORK = $(BACKEND_WORK)/eco_3
 ECO_RESULTS = $(FINAL_WORK)/results
 VIEWS_DIR = $(BACKEND_WORK)/views
 SIGNOFF_CONFIG ?= signoff/lathe_rcu.toml
@@ -66,7 +66,7 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/5_route.odb
 # configuration pointed at that database, run for its parasitics alone. The stock final report
 # extracts nominal wires, and sign-off then read 0.7 ns more setup miss (run 10).
 # $(1): the folder of the copy, $(2): the database it points at, an absolute path
-FINAL_ODB = build/lathe_rcu/backend/eco_2/results/6_final.odb
+FINAL_ODB = build/lathe_rcu/backend/eco_3/results/6_final.odb
 define signoff_parasitics
 $(1)/parasitics.done: $(2) $(SIGNOFF_CONFIG)
 	mkdir -p $(1)
@@ -88,16 +88,22 @@ $(1)/results/6_1_fill.odb: $(3)/parasitics.done flow/scripts/eco.tcl
 	  ECO_DRC_REPORT=$(4) $(ECO_OPTIONS)
 endef
 
-# Two rounds of eco.tcl on sign-off's extraction of the database before each: the first mends the
-# routed block, the second what the first round's reroute moved. A round with nothing to mend
-# writes its database unchanged. Only the last round gets the final report and the GDS.
+# Three rounds of eco.tcl on sign-off's extraction of the database before each: the first mends the
+# routed block, the second what the first round's reroute moved, the third what is left of that
+# (run 13's second round started from 0.134 ns of hold miss at slow after the first round's reroute
+# of 1,681 nets). A round with nothing to mend writes its database unchanged, at the cost of its
+# extraction and a load. Only the last round gets the final report and the GDS.
 ROUTED_SIGNOFF = $(BACKEND_WORK)/signoff_routed
 ECO1_WORK = $(BACKEND_WORK)/eco
 ECO1_SIGNOFF = $(BACKEND_WORK)/signoff_eco
+ECO2_WORK = $(BACKEND_WORK)/eco_2
+ECO2_SIGNOFF = $(BACKEND_WORK)/signoff_eco_2
 $(eval $(call signoff_parasitics,$(ROUTED_SIGNOFF),$(BACKEND_RESULTS)/5_route.odb))
 $(eval $(call eco_round,$(ECO1_WORK),$(BACKEND_RESULTS)/5_route.odb,$(ROUTED_SIGNOFF),$(BACKEND_WORK)/reports/5_route_drc.rpt))
 $(eval $(call signoff_parasitics,$(ECO1_SIGNOFF),$(ECO1_WORK)/results/6_1_fill.odb))
-$(eval $(call eco_round,$(FINAL_WORK),$(ECO1_WORK)/results/6_1_fill.odb,$(ECO1_SIGNOFF),$(ECO1_WORK)/reports/6_0_eco_drc.rpt))
+$(eval $(call eco_round,$(ECO2_WORK),$(ECO1_WORK)/results/6_1_fill.odb,$(ECO1_SIGNOFF),$(ECO1_WORK)/reports/6_0_eco_drc.rpt))
+$(eval $(call signoff_parasitics,$(ECO2_SIGNOFF),$(ECO2_WORK)/results/6_1_fill.odb))
+$(eval $(call eco_round,$(FINAL_WORK),$(ECO2_WORK)/results/6_1_fill.odb,$(ECO2_SIGNOFF),$(ECO2_WORK)/reports/6_0_eco_drc.rpt))
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds

@@ -83,3 +83,102 @@ mW of macro power where the Liberty access energies at the measured rates
 give 35.24 mW ("Peak-workload IR and current density"). The missing 18.55 mW
 is now given to sign-off as ``power.macro_mw``, as the mean over each macro's
 instances.
+
+The run
+-------
+
+The first start of the run, at commit 0a3ff31, stopped in the global-route
+stage after 48 minutes. Its second repair pass followed the antenna repair of
+the first pass, whose jumpers ``repair_design`` could not read::
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: route_global.tcl, 138 EST-0104
+
+The antenna repair now runs once, after the second pass (3155503), and the
+run was started again from an empty build folder at 22:31 with
+``make signoff SIGNOFF_ARGS=--record``.
+
+The clock tree came out as in run 12 (82 far sinks buffered, SRAM clock
+leads of 0.22 to 0.33 ns). With ``scan_en`` on its shift budget the repair
+after the tree started from -1.096 ns of setup slack at slow instead of
+run 12's -2.621 ns, and ended at -0.006 ns with hold met (+0.059 ns slow,
++0.046 ns fast).
+
+The two repair passes on the global routes ended as follows, against run
+12's single pass::
+
+   Global route: pass 1, slow setup WNS -0.088 ns, hold WNS -0.028 ns
+   Global route: pass 1, fast setup WNS 2.231 ns, hold WNS -0.115 ns
+   Global route: pass 2, slow setup WNS 0.027 ns, hold WNS 0.080 ns
+   Global route: pass 2, fast setup WNS 2.164 ns, hold WNS -0.043 ns
+   Global route: slow setup WNS 0.027 ns TNS 0.000 ns, hold WNS 0.068 ns
+   Global route: fast setup WNS 2.241 ns TNS 0.000 ns, hold WNS -0.043 ns
+
+Run 12 had ended its global routes at -0.074 ns of setup and -0.131 ns of
+hold at slow and -0.244 ns of hold at fast. No global route overflowed. The
+first pass's hold repair took 1,554 s of the stage's 41 minutes: it spent
+over 1,000 iterations on one endpoint
+(``u_mbist.gen_compare[10].byte_error[1]$_DFF_PN0_/D``) at -0.175 ns against
+the 0.1 ns margin. That register is clocked from the main tree 0.23 ns after
+the gated BIST capture clock that launches into it at fast, and its path has
+2.5 ns of setup slack at slow, so a delay cell would mend it. The repairer
+mended it only at about the 1,810th iteration, and the second pass took 73 s.
+A bound on the hold repair's iterations (``repair_timing -max_iterations``),
+with delay cells at the endpoints that it leaves, would save most of the 26
+minutes. It was not tried in this run.
+
+Detailed routing at 12 threads converged in 15 iterations in 51 minutes,
+against 12 iterations in 71 minutes at 8 threads in run 12::
+
+   15806 2098 1336 161 110 86 84 84 15 15 13 12 12 1 0
+
+Antenna repair after routing found 39 nets, then 5, and the last check found
+none.
+
+First ECO round
+---------------
+
+Sign-off's extraction of the routed database read hold met at both corners,
+but 0.47 ns of setup miss at slow and 56 nets within 10% of their slew or
+capacitance limit, of which 31 were over it::
+
+   ECO before: slow setup WNS -0.470 ns TNS -0.769 ns, hold WNS 0.097 ns
+   ECO before: fast setup WNS 2.532 ns TNS 0.000 ns, hold WNS 0.025 ns
+   ECO electrical: 982 nets over 0.15 pF read, 56 within 10.0% of a limit
+   ECO electrical: lane\[11\].u_lane/fail_bits\[7\] slow slew 3.489 against 2.507
+   ECO electrical: 56 nets split
+   [INFO RSZ-0038] Inserted 58 buffers in 120 nets.
+   ECO: 21 long nets behind single-drive cells buffered and 11 sg13g2_buf_1 upsized, to sg13g2_buf_4
+   ECO: rerouting 1681 nets
+
+Run 12's routed database had read -0.050 ns of setup and -0.212 ns of hold
+at slow, so the second repair pass moved the misses from hold to the
+electrical limits and setup on long nets. The global routes had estimated
++0.027 ns of setup at slow.
+
+The round's router cleared its markers in seven iterations (6,012 to none),
+and its antenna repair went from 32 nets to 4 and 1 in its three rounds. The
+round took 48 minutes. On its own nominal extraction it read::
+
+   ECO after: slow setup WNS 0.256 ns TNS 0.000 ns, hold WNS -0.181 ns
+   ECO after: fast setup WNS 2.495 ns TNS 0.000 ns, hold WNS -0.064 ns
+
+Second ECO round
+----------------
+
+Sign-off's extraction of the first round's database (3.7 minutes at 12
+threads) read setup met and hold short at both corners::
+
+   ECO before: slow setup WNS 0.221 ns TNS 0.000 ns, hold WNS -0.134 ns
+   ECO before: fast setup WNS 2.519 ns TNS 0.000 ns, hold WNS -0.082 ns
+   ECO electrical: 934 nets over 0.15 pF read, 6 within 10.0% of a limit
+   ECO electrical: 6 nets split
+   [INFO RSZ-0038] Inserted 10 buffers in 27 nets.
+   [INFO RSZ-0032] Inserted 72 hold buffers.
+   ECO: rerouting 696 nets
+
+The first round's reroute of 1,681 nets had left 76 endpoints short of hold
+or within the round's 0.05 ns hold margin, where run 12's first round had left
+three below hold. Its hold repair and delay cells
+were judged on placement estimates of the nets it had just changed, which
+the routed wires then missed.

@@ -49,6 +49,10 @@ if {[file exists $::env(ECO_DRC_REPORT)]} {
   close $file
 }
 puts "ECO: $router_markers router markers in [file tail $::env(ECO_DRC_REPORT)]"
+# Nets over the antenna ratio that the previous round's three repairs left (run 13's second round
+# went from 9 to 1 in them); this round repairs them after its route
+set antennas_before [check_antennas]
+puts "ECO: $antennas_before nets over the antenna ratio"
 
 # Judge the long nets on the extracted wires. repair_design sees no wire parasitics on a routed
 # database (EST-0027, wire load models), so a long net with few loads passes it: after run 12's
@@ -374,7 +378,7 @@ if {$hold_worst < 0 || $setup_worst < 0 || [llength $flagged]} {
 }
 
 # Route what changed, and let the router clear the markers of the last run on the way
-if {$repaired || $router_markers} {
+if {$repaired || $router_markers || $antennas_before} {
   set_thread_count $::env(NUM_CORES)
   detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {

@@ -176,7 +176,7 @@ gives the nets that get a diode before global routing.
 | `stitch`, `cts`, `grt`, `route`, `gds` | back-end stages in `build/lathe_rcu/backend/`, from the placed database |
 | `views` | hand-off views of the final database: GDS, LEF, Liberty (slow, typical, fast, each in a run of its own and written without the SDC's driving cell), netlist with the antenna diodes, SPEF, and a stand-alone SDC for each mode |
 | `views-check`, `views-check-fault`, `views-arcs`, `views-lef-check` | the SDCs read back on the views alone, the same checks on damaged copies, the models' port arcs against the block's own timing, and the abstract's taps, pin order and top layer |
-| `eco` | two rounds of `flow/scripts/eco.tcl`, each on sign-off's extraction of the database before it (`build/lathe_rcu/backend/eco`, `eco_2`), then the final report and GDS of the second |
+| `eco` | three rounds of `flow/scripts/eco.tcl`, each on sign-off's extraction of the database before it (`build/lathe_rcu/backend/eco`, `eco_2`, `eco_3`), then the final report and GDS of the third |
 | `sram-clock` | the SRAM clock pins' lead on their launch and capture registers at slow and fast, from sign-off's extraction of the final database (after `make signoff`) |
 | `scan-enable` | `scan_en` slack and insertion delay in `shift` at slow and fast, from sign-off's extraction of the final database (after `make signoff`) |
 | `clock-insertion` | clock insertion delay from `clk_core` and `clk_ring` to the registers at slow, typical and fast (after `make signoff`) |
