@@ -182,3 +182,81 @@ or within the round's 0.05 ns hold margin, where run 12's first round had left
 three below hold. Its hold repair and delay cells
 were judged on placement estimates of the nets it had just changed, which
 the routed wires then missed.
+
+The second round was still routing when the session that ran it stopped, at
+about 3 hours 20 minutes into the run, and the stop ended the run. Its build
+folder was lost with the machine, so the second round's result, sign-off and
+the own checks of this run were never read.
+
+Stage times
+-----------
+
+Wall time of each stage in minutes, from the results' time stamps, against
+run 12's stages, which were started one by one at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Stage
+     - Run 12
+     - Run 13
+   * - synthesis
+     - 0.8
+     - 0.8
+   * - floorplan
+     - 1.1
+     - 1.6
+   * - placement
+     - 7
+     - 10.2
+   * - scan stitching
+     - 0.5
+     - 0.6
+   * - clock tree and its repair
+     - 15
+     - 13.3
+   * - global route and its repairs
+     - 17
+     - 41.0
+   * - detailed route and fill
+     - 72
+     - 51.5
+   * - final report and GDS of the routed stage
+     - 7
+     - none
+   * - sign-off's extraction of the routed database
+     - 6
+     - 3.8
+   * - first ECO round
+     - 83
+     - 48.1
+   * - sign-off's extraction
+     - 8
+     - 3.7
+   * - second ECO round
+     - 48
+     - not finished
+   * - electrical stage, its extraction and the third round
+     - 101
+     - none
+   * - antenna stage
+     - 21
+     - none
+   * - sign-off
+     - 32
+     - not reached
+
+Run 13's placement ran beside other work, which slowed it. Its routed
+database was reached at 119 minutes, where run 12's took 113 minutes of
+stage time and more between its manual starts.
+
+What follows
+------------
+
+Run 14 bounds the hold repair on the global routes at 800 iterations and puts
+a delay cell at each pin that it leaves, lets an ECO round repair the antenna
+misses that the round before it left, and adds a third ECO round for what the
+second round's reroute moves. A round with nothing to mend writes its
+database unchanged, so the third costs one extraction and a load when the
+second ends clean.
