@@ -24,10 +24,6 @@ export REPAIR_SETUP_MARGIN = 0.1
 # Hold margin of the repair on the global routes (ns). Between the global routes and sign-off's
 # extraction of the routed block, hold at the SRAM data inputs moved by up to 0.08 ns (run 12).
 export REPAIR_HOLD_MARGIN = 0.1
-# Iteration bound of each hold repair on the global routes. In run 13 the first pass spent about
-# 1,000 of its 1,810 iterations (most of 26 minutes) on one register whose path has 2.5 ns of setup
-# slack; a delay cell at each pin that the bounded repair leaves mends such ends.
-export REPAIR_HOLD_ITERATIONS = 800
 export REPAIR_SLEW_MARGIN = 20
 export REPAIR_CAP_MARGIN = 20
 

@@ -120,21 +120,24 @@ foreach pass {1 2} {
   estimate_parasitics -global_routing
   repair_design_helper
   estimate_parasitics -global_routing
-  repair_timing_helper -setup
-  repair_timing_helper -hold -max_iterations $::env(REPAIR_HOLD_ITERATIONS)
+  repair_timing_helper
 
-  # A delay cell at each pin that still misses hold and has over 1 ns of setup slack
-  set delayed 0
+  # Put a delay cell at each pin that still misses hold and has over 1 ns of setup slack. Names are
+  # read first, since an insertion frees the timing paths.
+  set names {}
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
-    set name [get_full_name [get_property $path endpoint]]
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  set delayed 0
+  foreach name [lsort -unique $names] {
     set pin [get_pins -quiet $name]
     if {![llength $pin] || [get_property $pin slack_max] < 1.0} continue
     set stem [string map {/ _ . _ [ _ ] _ \\ _ $ _} $name]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
       -buffer_name grt_hold_${pass}_$stem -net_name grt_hold_net_${pass}_$stem
     incr delayed
   }
-  puts "Global route: pass $pass, $delayed delay cells at pins that the bounded hold repair left"
+  puts "Global route: pass $pass, $delayed delay cells at pins that the hold repair left"
   detailed_placement
   global_route -congestion_iterations 15 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired_$pass.rpt
