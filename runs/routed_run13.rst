@@ -116,16 +116,16 @@ The two repair passes on the global routes ended as follows, against run
 
 Run 12 had ended its global routes at -0.074 ns of setup and -0.131 ns of
 hold at slow and -0.244 ns of hold at fast. No global route overflowed. The
-first pass's hold repair took 1,554 s of the stage's 41 minutes: it spent
-over 1,000 iterations on one endpoint
-(``u_mbist.gen_compare[10].byte_error[1]$_DFF_PN0_/D``) at -0.175 ns against
-the 0.1 ns margin. That register is clocked from the main tree 0.23 ns after
-the gated BIST capture clock that launches into it at fast, and its path has
-2.5 ns of setup slack at slow, so a delay cell would mend it. The repairer
-mended it only at about the 1,810th iteration, and the second pass took 73 s.
-A bound on the hold repair's iterations (``repair_timing -max_iterations``),
-with delay cells at the endpoints that it leaves, would save most of the 26
-minutes. It was not tried in this run.
+first pass's hold repair took 1,554 s of the stage's 41 minutes and ended
+its table at about the 1,810th iteration. The table's last column kept
+naming one register
+(``u_mbist.gen_compare[10].byte_error[1]$_DFF_PN0_/D``, -0.175 ns against the
+0.1 ns margin), which was read then as the repairer working on that one
+endpoint. Run 14 showed that the column names the worst endpoint, while the
+iterations walk through all the endpoints inside the margin (1,804 of them).
+That register is clocked from the main tree 0.23 ns after the gated BIST
+capture clock that launches into it at fast, and its path has 2.5 ns of setup
+slack at slow, so a delay cell would mend it. The second pass took 73 s.
 
 Detailed routing at 12 threads converged in 15 iterations in 51 minutes,
 against 12 iterations in 71 minutes at 8 threads in run 12::
@@ -254,9 +254,9 @@ stage time and more between its manual starts.
 What follows
 ------------
 
-Run 14 bounds the hold repair on the global routes at 800 iterations and puts
-a delay cell at each pin that it leaves, lets an ECO round repair the antenna
-misses that the round before it left, and adds a third ECO round for what the
-second round's reroute moves. A round with nothing to mend writes its
-database unchanged, so the third costs one extraction and a load when the
-second ends clean.
+Run 14 puts a delay cell at each pin that still misses hold after each repair
+pass on the global routes (where its path has over 1 ns of setup slack), lets
+an ECO round repair the antenna misses that the round before it left, and
+adds a third ECO round for what the second round's reroute moves. A round
+with nothing to mend writes its database unchanged, so the third costs one
+extraction and a load when the second ends clean.
