@@ -5,7 +5,7 @@ BACKEND_CONFIG ?= $(CURDIR)/flow/config.mk
 BACKEND_PLACED ?= $(CURDIR)/build/lathe_rcu/results/3_place.odb
 BACKEND_WORK ?= $(CURDIR)/build/lathe_rcu/backend
 BACKEND_RESULTS = $(BACKEND_WORK)/results
-FINAL_WORK = $(BACKEND_WORK)/eco_3
+FINAL_WORK = $(BACKEND_WORK)/antenna
 ECO_RESULTS = $(FINAL_WORK)/results
 VIEWS_DIR = $(BACKEND_WORK)/views
 SIGNOFF_CONFIG ?= signoff/lathe_rcu.toml
@@ -66,7 +66,7 @@ $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/5_route.odb
 # configuration pointed at that database, run for its parasitics alone. The stock final report
 # extracts nominal wires, and sign-off then read 0.7 ns more setup miss (run 10).
 # $(1): the folder of the copy, $(2): the database it points at, an absolute path
-FINAL_ODB = build/lathe_rcu/backend/eco_3/results/6_final.odb
+FINAL_ODB = build/lathe_rcu/backend/antenna/results/6_final.odb
 define signoff_parasitics
 $(1)/parasitics.done: $(2) $(SIGNOFF_CONFIG)
 	mkdir -p $(1)
@@ -92,7 +92,7 @@ endef
 # routed block, the second what the first round's reroute moved, the third what is left of that
 # (run 13's second round started from 0.134 ns of hold miss at slow after the first round's reroute
 # of 1,681 nets). A round with nothing to mend writes its database unchanged, at the cost of its
-# extraction and a load. Only the last round gets the final report and the GDS.
+# extraction and a load.
 ROUTED_SIGNOFF = $(BACKEND_WORK)/signoff_routed
 ECO1_WORK = $(BACKEND_WORK)/eco
 ECO1_SIGNOFF = $(BACKEND_WORK)/signoff_eco
@@ -103,7 +103,27 @@ $(eval $(call eco_round,$(ECO1_WORK),$(BACKEND_RESULTS)/5_route.odb,$(ROUTED_SIG
 $(eval $(call signoff_parasitics,$(ECO1_SIGNOFF),$(ECO1_WORK)/results/6_1_fill.odb))
 $(eval $(call eco_round,$(ECO2_WORK),$(ECO1_WORK)/results/6_1_fill.odb,$(ECO1_SIGNOFF),$(ECO1_WORK)/reports/6_0_eco_drc.rpt))
 $(eval $(call signoff_parasitics,$(ECO2_SIGNOFF),$(ECO2_WORK)/results/6_1_fill.odb))
-$(eval $(call eco_round,$(FINAL_WORK),$(ECO2_WORK)/results/6_1_fill.odb,$(ECO2_SIGNOFF),$(ECO2_WORK)/reports/6_0_eco_drc.rpt))
+ECO3_WORK = $(BACKEND_WORK)/eco_3
+$(eval $(call eco_round,$(ECO3_WORK),$(ECO2_WORK)/results/6_1_fill.odb,$(ECO2_SIGNOFF),$(ECO2_WORK)/reports/6_0_eco_drc.rpt))
+
+# Antenna round: the strict antenna probe on the third round's GDS, then a diode on the net of each
+# pin that its gate markers lead to. OpenROAD's check leaves out the metal inside the SRAM pins, and
+# in run 14 the strict deck found 16 SRAM inputs and 4 cell inputs at ratios of 200.2 to 219.0 that
+# OpenROAD's check had passed (128.8 to 198.3 on the SRAM nets). Which nets they are moves from run
+# to run with the routes. A probe that finds no marker leaves an empty list, and the round then
+# writes its database unchanged. The probe exits 1 when it found markers and listed their pins.
+ANTENNA_ROUND_PROBE = $(BACKEND_WORK)/antenna_probe_eco_3
+$(ECO3_WORK)/results/6_final.gds: $(ECO3_WORK)/results/6_1_fill.odb
+	$(call orfs_in,$(ECO3_WORK)) do-6_report do-gds
+$(ANTENNA_ROUND_PROBE)/antenna_pins.txt: $(ECO3_WORK)/results/6_final.gds scripts/antenna_probe.sh flow/scripts/antenna_pins.tcl
+	rm -f $@
+	scripts/antenna_probe.sh $(ECO3_WORK)/results/6_final.gds $(ECO3_WORK)/results/6_final.odb $(ANTENNA_ROUND_PROBE) || test $$? -eq 1
+	test -f $@
+$(ECO_RESULTS)/6_1_fill.odb: $(ANTENNA_ROUND_PROBE)/antenna_pins.txt flow/scripts/antenna_round.tcl
+	mkdir -p $(ECO_RESULTS)
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/antenna_round.tcl RUN_LOG_NAME_STEM=6_0_antenna \
+	  ANTENNA_INPUT=$(ECO3_WORK)/results/6_1_fill.odb ANTENNA_INPUT_SDC=$(ECO3_WORK)/results/6_1_fill.sdc \
+	  ANTENNA_PINS=$(ANTENNA_ROUND_PROBE)/antenna_pins.txt
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds

@@ -22,17 +22,21 @@ fi
 echo "antenna probe: running the strict deck on $gds"
 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell=lathe_rcu -rd report="$out/antenna.lyrdb" > "$out/strict.log" 2>&1
 
-# List the gate markers over the ratio and the SRAM pins that their wires lead to
+# List the gate markers over the ratio and the pins that they lead to. No marker leaves an empty list.
 python3 "$(dirname "$0")/antenna_markers.py" "$out/antenna.lyrdb" > "$out/markers.txt"
 markers=$(grep -c . "$out/markers.txt" || true)
 echo "antenna probe: $markers gate markers over the cumulative metal ratio without a diode"
 if [ "$markers" -eq 0 ]; then
+  echo "# No gate over the ratio in $gds" > "$out/antenna_pins.txt"
   exit 0
 fi
 sort -k3 -g -r "$out/markers.txt" | head -5 | sed 's/^/antenna probe: gate at /'
 "${PYTHON_EXE:-python3}" "$(dirname "$0")/antenna_gate_pins.py" "$gds" "$out/markers.txt" > "$out/gate_pins.txt"
-ANTENNA_SOURCE=$(basename "$(dirname "$(dirname "$gds")")")/$(basename "$gds") ANTENNA_ODB=$odb \
-  ANTENNA_GATE_PINS=$out/gate_pins.txt ANTENNA_PINS_OUT=$out/antenna_sram_pins.txt \
-  openroad -no_init -exit "$(dirname "$0")/../flow/scripts/antenna_pins.tcl"
-echo "antenna probe: SRAM pins for flow/antenna_sram_pins.txt in $out/antenna_sram_pins.txt"
+if ! ANTENNA_SOURCE=$(basename "$(dirname "$(dirname "$gds")")")/$(basename "$gds") ANTENNA_ODB=$odb \
+  ANTENNA_GATE_PINS=$out/gate_pins.txt ANTENNA_PINS_OUT=$out/antenna_pins.txt \
+  openroad -no_init -exit "$(dirname "$0")/../flow/scripts/antenna_pins.tcl"; then
+  echo "antenna probe: the gate markers could not all be traced to a pin" >&2
+  exit 3
+fi
+echo "antenna probe: pins of those gates in $out/antenna_pins.txt"
 exit 1

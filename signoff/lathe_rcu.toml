@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/lathe_rcu/results/1_2_yosys.v"
-odb = "build/lathe_rcu/backend/eco_3/results/6_final.odb"
-gds = "build/lathe_rcu/backend/eco_3/results/6_final.gds"
+odb = "build/lathe_rcu/backend/antenna/results/6_final.odb"
+gds = "build/lathe_rcu/backend/antenna/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

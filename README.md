@@ -160,9 +160,14 @@ whose gates inside the SRAMs were over the ratio (`runs/routed_run12.rst`).
 Sign-off's notes give a stricter form of the kit's antenna deck, which counts
 no driver that joins a net only through a higher metal and so also reads the
 wires inside the SRAMs up to their first gate. `make antenna-probe` runs it.
-It is the project's own probe, not a sign-off check. `make signoff` runs it
-beside sign-off, and its list of SRAM pins (`flow/antenna_sram_pins.txt`)
-gives the nets that get a diode before global routing.
+It is the project's own probe, not a sign-off check, and it fails on any gate
+over the kit's ratio of 200. Sign-off's notes allow a ratio of up to 220 in
+this deck; the probe does not. The flow runs it on the third ECO round's GDS
+and puts a diode on the net of each pin that its markers lead to (the antenna
+round), since which nets go over moves from run to run with the routes. The
+SRAM pins of run 12's probe (`flow/antenna_sram_pins.txt`) get a diode before
+global routing. `make signoff` runs the probe again on the final GDS, beside
+sign-off.
 
 ## Make targets
 
@@ -176,11 +181,11 @@ gives the nets that get a diode before global routing.
 | `stitch`, `cts`, `grt`, `route`, `gds` | back-end stages in `build/lathe_rcu/backend/`, from the placed database |
 | `views` | hand-off views of the final database: GDS, LEF, Liberty (slow, typical, fast, each in a run of its own and written without the SDC's driving cell), netlist with the antenna diodes, SPEF, and a stand-alone SDC for each mode |
 | `views-check`, `views-check-fault`, `views-arcs`, `views-lef-check` | the SDCs read back on the views alone, the same checks on damaged copies, the models' port arcs against the block's own timing, and the abstract's taps, pin order and top layer |
-| `eco` | three rounds of `flow/scripts/eco.tcl`, each on sign-off's extraction of the database before it (`build/lathe_rcu/backend/eco`, `eco_2`, `eco_3`), then the final report and GDS of the third |
+| `eco` | three rounds of `flow/scripts/eco.tcl`, each on sign-off's extraction of the database before it (`build/lathe_rcu/backend/eco`, `eco_2`, `eco_3`), then the antenna round (`antenna`): the strict antenna probe on the third round's GDS and a diode on the net of each pin that its gate markers lead to (`flow/scripts/antenna_round.tcl`), then the final report and GDS |
 | `sram-clock` | the SRAM clock pins' lead on their launch and capture registers at slow and fast, from sign-off's extraction of the final database (after `make signoff`) |
 | `scan-enable` | `scan_en` slack and insertion delay in `shift` at slow and fast, from sign-off's extraction of the final database (after `make signoff`) |
 | `clock-insertion` | clock insertion delay from `clk_core` and `clk_ring` to the registers at slow, typical and fast (after `make signoff`) |
-| `antenna-probe` | the kit's antenna deck in the stricter form of sign-off's notes on the final GDS (about 30 minutes); it fails on any gate over the ratio and then lists the SRAM pins beside those gates for `flow/antenna_sram_pins.txt` |
+| `antenna-probe` | the kit's antenna deck in the stricter form of sign-off's notes on the final GDS (about 30 minutes); it fails on any gate over the ratio and then lists the input pins of those gates (`antenna_pins.txt`) |
 | `ir-pictures` | `runs/lathe_rcu_ir_vdd.png` and `runs/lathe_rcu_ir_vss.png`, the static drop on Metal1 from the node voltages of the last `make signoff` |
 | `routed-picture` | `runs/lathe_rcu_routed.png`, the final layout without supply wires |
 | `signoff` | the whole `signoff run` on the final database with the strict antenna probe beside it, then the project's own checks and the `scan-enable` and `sram-clock` reports; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
