@@ -8,9 +8,9 @@ on the south edge and its ten supply taps on the north edge. The ports,
 frame formats and ring registers are given in "Lathe-RCU interface", and the
 budgets behind the constraints in "Lathe-RCU specification".
 
-The figures below come from the final database of run 12 after its antenna
-stage, with sign-off's extraction of that database. Each table names the run
-that made its figures.
+The figures below come from the final database of run 14, written by its
+third ECO round, with sign-off's extraction of that database. Each table names
+the run that made its figures.
 
 Outline and placement
 ---------------------
@@ -50,9 +50,10 @@ interface", section "Ports", from west to east, and every bus runs from bit 0
 in the west. Each pin is a Metal2 rectangle 0.2 um wide and 1.0 um deep at
 the die edge (y = 0 to 1 um), on the Metal2 track grid. Neighbouring pins of
 a group are 4.80 um or 5.28 um apart, and groups are about 25 um apart. The
-table gives the pin centres from the abstract LEF, which match the database.
+table gives the pin centres from the abstract LEF of run 14, which match its
+database. Every centre in the table is unchanged from run 12.
 
-.. list-table:: Signal pins of run 12, antenna stage
+.. list-table:: Signal pins of run 14
    :header-rows: 1
    :widths: 26 8 10 56
 
@@ -169,7 +170,7 @@ supplies are both on ``VDD`` inside the block. Supply enters only at ten
 TopMetal1 pins on the north edge, five a rail, each 20 um wide and 5 um deep
 (y = 1,764.04 um to 1,769.04 um). These are the block's only supply pins.
 
-.. list-table:: Supply taps of run 12, antenna stage
+.. list-table:: Supply taps of run 14, unchanged from run 12
    :header-rows: 1
    :widths: 12 22 33 33
 
@@ -243,14 +244,10 @@ specification's limits apply at 1.25 times the peak power.
      - Peak (mA)
      - 1.25 times (mA)
      - Run
-   * - 73.3 mW, sign-off's power
-     - 61.1
-     - 76.4
-     - run 12, antenna stage
-   * - 91.9 mW, with the SRAM access power that sign-off's power leaves out
+   * - 91.96 mW, sign-off's power with the SRAM access power added
      - 76.6
-     - 95.7
-     - estimate from run 12, antenna stage
+     - 95.8
+     - run 14
 
 Spread evenly over five taps, a rail's current is a fifth of these figures.
 How it divides between the taps was not measured.
@@ -273,31 +270,22 @@ every tap held at the ideal supply, which leaves you the rest.
      - ``VDD``
      - ``VSS``
      - Run
-   * - Drop inside the block at the peak workload (73.3 mW), taps ideal
-     - 1.03% (12.3 mV)
-     - 1.09% (13.1 mV)
-     - run 12, antenna stage
+   * - Drop inside the block at the peak workload (91.96 mW), taps ideal
+     - 1.13% (13.6 mV)
+     - 1.21% (14.5 mV)
+     - run 14
    * - Limit at peak power
      - 1.6% (19.2 mV)
      - 1.6% (19.2 mV)
      - specification
    * - Left for the chip's grid up to the taps, at peak power
-     - 0.57% (6.9 mV)
-     - 0.51% (6.1 mV)
-     - run 12, antenna stage
+     - 0.47% (5.6 mV)
+     - 0.39% (4.7 mV)
+     - run 14
    * - Left for the chip's grid up to the taps, at 1.25 times peak power
-     - 0.71% (8.6 mV)
-     - 0.64% (7.6 mV)
-     - run 12, antenna stage
-   * - Drop inside the block at 91.9 mW, scaled with the power
-     - 1.29% (15.4 mV)
-     - 1.37% (16.4 mV)
-     - estimate from run 12, antenna stage
-   * - Left for the chip's grid up to the taps, at peak power, on that
-       estimate
-     - 0.31% (3.8 mV)
-     - 0.23% (2.8 mV)
-     - estimate from run 12, antenna stage
+     - 0.59% (7.0 mV)
+     - 0.49% (5.9 mV)
+     - run 14
 
 Your share is the drop to the worst tap of each rail, counted with the
 block's current and with whatever else your grid carries through the same
@@ -308,13 +296,13 @@ of a rail close to each other as well as within the share.
 The power is sign-off's for the peak workload of the testbench, at the typical
 corner. Sign-off's power counts an SRAM access under the Liberty condition of
 the port's enables as if those pins switched independently, while the SRAM
-wrappers tie them together. It therefore counts about half the SRAM access
-power (16.7 mW of an estimated 35.2 mW), as the record "Peak-workload IR and
-current density" shows. The estimate rows scale the measured drop by the
-corrected power, and no sign-off run has confirmed them. Until one does, plan
-your grid for the smaller share. Note also that the drop inside the SRAMs is
-not part of the block's figure, because the SRAMs enter the grid analysis as
-their abstracts.
+wrappers tie them together. Its own count therefore holds about half the SRAM
+access power (16.67 of 35.24 mW in run 14), as the record "Peak-workload IR
+and current density" shows. Run 14 adds the missing 18.55 mW to the SRAMs
+through the ``power.macro_mw`` setting, and its drop was computed at the sum,
+91.96 mW. The SRAM share rests on the typical Liberty alone and is an
+estimate. Note also that the drop inside the SRAMs is not part of the block's
+figure, because the SRAMs enter the grid analysis as their abstracts.
 
 Clocks
 ------
@@ -324,8 +312,8 @@ Clocks
 every register. The port budgets of the specification count from the mean
 clock arrival at the block's registers, and the constraints reference every
 port delay to that mean. Only the skew of the port register from the mean is
-charged to the port, and the registers on port paths lie within 0.431 ns of
-the mean (run 12, antenna stage).
+charged to the port, and the registers on port paths lie within 0.404 ns of
+the mean (run 14, slow corner).
 
 Your clock tree must therefore reach the block's clock pin ahead of your own
 registers by the block's mean insertion delay, so that the block's registers
@@ -334,7 +322,7 @@ tree tool the mean in the table as the insertion delay of the block's clock
 pin. A difference between your registers' clock and the block's mean counts
 against your side of the port budgets.
 
-.. list-table:: Clock insertion delay from the pin, run 12, antenna stage
+.. list-table:: Clock insertion delay from the pin, run 14
    :header-rows: 1
    :widths: 16 9 8 8 8 8 9 20 14
 
@@ -350,82 +338,82 @@ against your side of the port budgets.
    * - ``clk_core``
      - slow
      - 10,815
-     - 2.434
-     - 2.714
-     - 3.245
-     - 0.811
-     - 0.267 to 0.339
-     - 0.257
+     - 2.356
+     - 2.657
+     - 3.192
+     - 0.835
+     - 0.238 to 0.302
+     - 0.224
    * - ``clk_core``
      - typical
      - 10,815
-     - 1.542
-     - 1.721
-     - 2.142
-     - 0.600
-     - 0.149 to 0.214
-     - 0.235
+     - 1.502
+     - 1.686
+     - 2.105
+     - 0.603
+     - 0.134 to 0.191
+     - 0.206
    * - ``clk_core``
      - fast
      - 10,815
-     - 1.042
-     - 1.170
-     - 1.512
-     - 0.470
-     - 0.084 to 0.143
-     - 0.214
-   * - ``clk_ring``
-     - slow
-     - 448
+     - 1.028
+     - 1.149
      - 1.486
-     - 1.552
-     - 1.670
+     - 0.458
+     - 0.077 to 0.128
+     - 0.188
+   * - ``clk_ring``
+     - slow
+     - 448
+     - 1.470
+     - 1.535
+     - 1.655
      - 0.185
-     - 0.133
-     - 0.097
+     - 0.121
+     - 0.089
    * - ``clk_ring``
      - typical
      - 448
-     - 0.959
-     - 1.003
-     - 1.050
-     - 0.091
-     - 0.081
-     - 0.090
+     - 0.943
+     - 0.993
+     - 1.038
+     - 0.096
+     - 0.075
+     - 0.082
    * - ``clk_ring``
      - fast
      - 448
-     - 0.655
-     - 0.683
-     - 0.715
-     - 0.059
-     - 0.051
-     - 0.082
+     - 0.644
+     - 0.677
+     - 0.706
+     - 0.062
+     - 0.047
+     - 0.076
    * - SRAM clock pins on ``clk_core``
      - slow
      - 44
-     - 2.056
-     - 2.455
-     - 2.754
-     - 0.698
+     - 2.057
+     - 2.399
+     - 2.739
+     - 0.682
      -
      -
    * - SRAM clock pins on ``clk_core``
      - typical
      - 44
-     - 1.301
-     - 1.552
-     - 1.762
-     - 0.461
+     - 1.308
+     - 1.521
+     - 1.766
+     - 0.458
      -
      -
    * - SRAM clock pins on ``clk_core``
      - fast
      - 44
-     - 0.889
-     - 1.058
-     - 1.214
-     - 0.325
+     - 0.900
+     - 1.042
+     - 1.224
+     - 0.324
      -
      -
 
@@ -456,7 +444,7 @@ The Liberty views carry the block's own insertion on the clock pins as
 they leave out the input driver. Your timing with those views checks the
 ports. The table above is for building your tree.
 
-.. list-table:: Clock tree paths in the Liberty views of run 12, antenna stage
+.. list-table:: Clock tree paths in the Liberty views of run 14
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -467,14 +455,14 @@ ports. The table above is for building your tree.
      - Fast (ns)
    * - ``clk_core``
      - min, max
-     - 1.642, 2.769
-     - 1.114, 1.955
-     - 0.823, 1.484
+     - 1.725, 2.859
+     - 1.135, 1.933
+     - 0.808, 1.394
    * - ``clk_ring``
      - min, max
-     - 1.268, 1.453
-     - 0.850, 0.942
-     - 0.607, 0.669
+     - 1.289, 1.472
+     - 0.840, 0.936
+     - 0.590, 0.652
 
 Resets and test mode
 --------------------
@@ -521,7 +509,7 @@ holds flops of one clock domain only and never ends on the first stage of a
 synchronizer. Each chain begins at a buffer at its ``scan_in`` pin and ends
 at a buffer at its ``scan_out`` pin.
 
-.. list-table:: Scan chains of run 12, antenna stage
+.. list-table:: Scan chains of run 14
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -540,8 +528,7 @@ at a buffer at its ``scan_out`` pin.
 
 The chains hold all 11,263 flops, so a full load takes 721 shift cycles, or
 14.4 us at the 20 ns shift period. The scan check shifted a pattern through
-all 16 chains of the final netlist and read back every flop (run 12, antenna
-stage).
+all 16 chains of the final netlist and read back every flop (run 14).
 
 To shift, set ``test_mode`` and ``scan_en`` high, hold both resets high
 (inactive, since in test mode they act on the flops directly) and run both
@@ -550,17 +537,18 @@ gate, so every gated clock runs while it is high. The chains never cross
 between the clocks, so the two clocks need no phase relation in shift.
 
 ``scan_en`` drives 11,463 pins (the scan enables of the flops and the test
-enables of the 200 clock gates). The scan stitch of run 12 built a buffer
+enables of the 200 clock gates). The scan stitch of run 14 built a buffer
 tree for each clock domain under its port buffer, four levels deep for
 ``clk_core`` and three for ``clk_ring``. The specification gives every port
 8 ns of the 20 ns shift period, which leaves the tree 20 - 8 - 0.25 =
 11.75 ns inside the block. Run 12's constraints held ``scan_en`` at 1 in
-``shift`` and at 0 in ``func`` and ``bist``, so sign-off did not time it.
-From run 13 ``shift`` leaves it free, so its paths to every enable are timed
-against both clocks, together with the capture paths at 20 ns. The table
-gives run 12's database under those constraints (``make scan-enable``).
+``shift``, so its sign-off did not time it. From run 13 ``shift`` leaves it
+free, and run 14 is the first run whose sign-off timed its paths to every
+enable against both clocks, together with the capture paths at 20 ns. The
+slack in the table is sign-off's. The insertion delay comes from
+``make scan-enable`` on the same database and extraction.
 
-.. list-table:: ``scan_en`` timing in ``shift``, run 12, antenna stage
+.. list-table:: ``scan_en`` timing in ``shift``, run 14
    :header-rows: 1
    :widths: 40 30 30
 
@@ -568,14 +556,14 @@ gives run 12's database under those constraints (``make scan-enable``).
      - Slow
      - Fast
    * - Worst setup slack
-     - +6.891 ns
-     - +9.918 ns
+     - +5.732 ns
+     - +9.450 ns
    * - Worst hold slack
-     - +1.026 ns
-     - +0.380 ns
+     - +1.206 ns
+     - +0.467 ns
    * - Insertion delay from the pin to the enables (earliest, latest)
-     - 1.042 ns, 3.055 ns
-     - 0.476 ns, 1.208 ns
+     - 1.399 ns, 4.022 ns
+     - 0.686 ns, 1.616 ns
 
 Keep ``scan_en`` low and steady in functional use and during memory BIST.
 
@@ -624,11 +612,11 @@ longest group sets the run time.
    * - Whole test, ``ing_ready`` low from the command to the end
      -
      - 10,278 (85.6 us)
-     - netlist simulation, run 12, antenna stage
+     - netlist simulation, run 14
    * - ``BIST_DONE`` read on the ring after the start command
      -
      - 10,601
-     - netlist simulation, run 12, antenna stage
+     - netlist simulation, run 14
    * - Specified bound
      -
      - 40,000
@@ -699,8 +687,8 @@ nearest that mean, and propagates the clocks. It bounds the crossings between
 the two clocks and the reset paths with maximum delays, each with its reason
 as a comment. Each SDC was read back in a fresh OpenROAD session with the
 views alone (``make views-check``): every command matched its objects and no
-endpoint was left unconstrained (run 12, antenna stage). Use the SDC of a mode with the netlist
-and SPEF to time the block alone, or to time across it flat.
+endpoint was left unconstrained (run 14). Use the SDC of a mode with the
+netlist and SPEF to time the block alone, or to time across it flat.
 
 The Liberty models are the functional view. They have no arcs for
 ``scan_en`` and ``test_mode``, which the functional constraints hold
@@ -712,9 +700,9 @@ timer drops their clock-tree delay.
 The models leave out the block's 5% on-chip variation and the slew that the
 input driver puts on ``clk_core``, so they are optimistic against the block's
 own timing. ``make views-arcs`` compares them with the block on sign-off's
-extraction, at the worst pin of each port (run 12, antenna stage).
+extraction, at the worst pin of each port (run 14).
 
-.. list-table:: Model against block, slow corner (ns)
+.. list-table:: Model against block, slow corner, run 14 (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -723,35 +711,35 @@ extraction, at the worst pin of each port (run 12, antenna stage).
      - Block
      - Difference
    * - ``resp_data`` setup
-     - -0.869
-     - -0.798
-     - -0.071
+     - -0.308
+     - -0.219
+     - -0.089
    * - ``resp_data`` hold
-     - 1.957
-     - 2.169
-     - -0.213
+     - 1.599
+     - 1.840
+     - -0.241
    * - ``egr_ready`` setup
-     - 0.588
-     - 0.811
-     - -0.223
+     - 0.895
+     - 1.121
+     - -0.227
    * - ``ing_ready`` clock to output, max
-     - 3.518
-     - 3.821
-     - -0.303
+     - 3.554
+     - 3.860
+     - -0.305
    * - ``flag_valid`` clock to output, max
-     - 3.414
-     - 3.710
-     - -0.297
+     - 3.470
+     - 3.770
+     - -0.300
    * - ``egr_valid`` clock to output, max
-     - 3.593
-     - 3.799
-     - -0.206
+     - 3.786
+     - 4.012
+     - -0.225
    * - ``stim_valid`` clock to output, max
-     - 3.730
-     - 4.042
-     - -0.312
+     - 3.600
+     - 3.906
+     - -0.307
 
-At typical the differences are at most 0.17 ns and at fast at most 0.14 ns.
+At typical the differences are at most 0.17 ns and at fast at most 0.13 ns.
 Each output has one clock-to-output arc, so the model is later than the
 block's earliest output by up to 0.15 ns at slow, which is optimistic for
 hold at your registers. Derate the arcs by your own on-chip variation, or
@@ -770,7 +758,7 @@ Known limits
    * - The Liberty models leave out the block's 5% on-chip variation and the
        ``clk_core`` driver slew (see Views and modes).
      - up to 0.31 ns early on clock to output at slow
-     - run 12, antenna stage
+     - run 14
    * - The kit ships the SRAMs' fast model at -55 C only, so the fast corner
        pairs it with the standard cells at -40 C.
      -
@@ -779,44 +767,49 @@ Known limits
        and hold buffers carry the rest of the SRAM input hold. Hold inside the
        block was signed off with 0.05 ns hold uncertainty and 5% OCV. If your
        clock needs a larger hold uncertainty, time the block flat with it.
-     - Lead -0.193 to 0.604 ns at slow and -0.073 to 0.277 ns at fast.
-       Worst hold +0.035 ns at fast.
-     - run 12, antenna stage
+     - Lead -0.158 to 0.596 ns at slow and -0.060 to 0.295 ns at fast.
+       Worst hold +0.050 ns at fast.
+     - run 14
    * - DRC at sign-off ran the kit's main decks only. The extra rules were not
        run on the final layout, because two of their decks had not finished
        after two hours on run 10. Your chip-level DRC with the extra rules is
        the first to cover them on this layout.
      - 0 markers with the main decks
-     - run 12, antenna stage
+     - run 14
    * - Sign-off's antenna check reads the SRAMs as their LEFs and leaves out
        the metal inside their pins. The project's own stricter probe of the
-       kit's antenna deck, which is not a sign-off check, covers that gap. The
-       abstract LEF carries no antenna figures for its pins, so check the nets
-       that you connect to the block on the merged GDS.
-     - 0 gates over the ratio in the probe, after 16 diodes
-     - run 12, antenna stage
+       kit's antenna deck, which is not a sign-off check, covers that gap. On
+       run 14's final database the probe failed. Sixteen SRAM inputs and four
+       cell inputs are over the kit's ratio of 200, although sign-off's check
+       passed, and the views are made from that database. The abstract LEF
+       carries no antenna figures for its pins, so check the nets that you
+       connect to the block on the merged GDS.
+     - 40 gate markers in the probe, at ratios of 200.2 to 219.0 against 200.
+       0 nets over the ratio in sign-off's check.
+     - run 14
    * - The power and the static drop rest on the peak workload at the typical
-       corner, with the SRAMs as abstracts in the grid. Sign-off's power
-       counts about half the SRAM access power, as described under Static
-       drop. The clock-pin slew was judged at the typical corner only.
-     - 73.3 mW measured, about 91.9 mW estimated. Clock-pin slew at most
-       104.2 ps.
-     - run 12, antenna stage
+       corner, with the SRAMs as abstracts in the grid. Sign-off's own count
+       holds about half the SRAM access power, and the rest is added as an
+       estimate from the typical Liberty, as described under Static drop. The
+       clock-pin slew was judged at the typical corner only.
+     - 91.96 mW, of which 18.55 mW is the added estimate. Clock-pin slew at
+       most 102.1 ps.
+     - run 14
    * - The scan check and the memory BIST check simulate the final netlist
        with the kit's behavioural SRAM model and cell models without delays.
        They prove the chains and the BIST connections, not timing. No ATPG was
        run, and the testbench does not exercise scan or ``test_mode``.
      - 11,263 of 11,263 flops shifted and 11 of 11 SRAMs passed. Fault
        coverage not measured.
-     - run 12, antenna stage
-   * - ``scan_en`` was held by case analysis at sign-off in run 12. From run
-       13 it is free in ``shift`` and timed with the capture paths at 20 ns.
-     - run 12's database under the new constraints: setup +6.891 ns, hold
-       +1.026 ns at slow, hold +0.380 ns at fast
-     - run 12, antenna stage
+     - run 14
+   * - ``scan_en`` is timed at sign-off in ``shift`` only, with the capture
+       paths at 20 ns. In run 12 it was held by case analysis and not
+       timed.
+     - setup +5.732 ns and hold +1.206 ns at slow, hold +0.467 ns at fast
+     - run 14
    * - The share of the supply current at each tap was not measured.
      - not measured
      -
    * - The SDCs were read back at the slow corner only.
      -
-     - run 12, antenna stage
+     - run 14

@@ -6,51 +6,80 @@ for each rail. The figures below are for chip integration. They describe the
 peak workload, which is the testbench's workload run between
 ``workload_start_ns`` (28,969 ns) and ``workload_end_ns`` (71,897.4 ns), at
 the typical corner and 1.2 V. Each table names the run that produced it, so a
-newer run can replace one table at a time. Figures marked as estimates come
-from scaling and were not produced by a sign-off run.
+newer run can replace one table at a time. Figures marked as estimates rest on
+the typical-only SRAM Liberty or the SRAM abstract, or come from scaling. The
+bench measured the following activity in the window.
+
+.. list-table:: Activity in the workload window (run 14, bench ``test=workload``)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Window
+     - 5,151 ``clk_core`` cycles
+   * - Ingress beats a cycle
+     - 0.3951
+   * - Stimulus words a cycle
+     - 0.9938
+   * - Fail-log writes a cycle
+     - 1
+   * - Egress beats a cycle
+     - 1
+   * - Share of compared bits failing
+     - 1
 
 Power
 -----
 
 Sign-off's power check gives the following split. It reports no other
-group, and the pad group is empty because the block has no pads.
+group, and the pad group is empty because the block has no pads. Run 14's
+sign-off adds the ``power.macro_mw`` settings of the section "SRAM access
+power" to the macro group and to the total only, so its internal, switching
+and leakage groups still sum to its own count of 73.41 mW. The added
+18.55 mW is SRAM internal power, which would raise the internal group to
+76.50 mW.
 
-.. list-table:: Power at the peak workload (run 12, antenna stage)
+.. list-table:: Power at the peak workload (run 14)
    :header-rows: 1
    :widths: 40 30 30
 
    * - Group
-     - Sign-off (mW)
-     - With the SRAM access power (mW, estimate)
+     - Sign-off's own count (mW)
+     - Sign-off with ``power.macro_mw`` (mW)
    * - Internal
-     - 57.92
-     - 76.49
+     - 57.95
+     - 57.95
    * - Switching
-     - 15.37
-     - 15.37
+     - 15.44
+     - 15.44
    * - Leakage
      - 0.02
      - 0.02
    * - Clock
-     - 29.85
-     - 29.85
+     - 29.88
+     - 29.88
    * - Sequential
-     - 21.74
-     - 21.74
+     - 21.62
+     - 21.62
    * - Combinational
-     - 5.06
-     - 5.06
+     - 5.24
+     - 5.24
    * - Macro
      - 16.67
-     - 35.24
+     - 35.22 (estimate)
    * - Pad
      - 0.00
      - 0.00
    * - Total
-     - 73.32
-     - 91.89
+     - 73.41
+     - 91.96 (estimate in its SRAM share)
 
-Sign-off's macro figure is about half of what the SRAMs draw. The
+The own count of the macros and the total come from sign-off's power of each
+instance, and every other figure from its report. Both macro figures rest on the typical SRAM Liberty
+alone (see Model limits).
+
+Sign-off's own macro figure is about half of what the SRAMs draw. The
 Liberty model charges each access to the port clock under a condition such
 as ``A_MEN & A_WEN & !A_REN``. OpenSTA weights that condition by the product
 of the pins' duties, as if the pins were independent. In ``rcu_sram_2p_*``,
@@ -58,10 +87,11 @@ of the pins' duties, as if the pins were independent. In ``rcu_sram_2p_*``,
 B are one signal. An access at rate d is therefore counted at d squared, for
 example 0.50 x 0.50 = 0.25 instead of 0.50 for a fail-log write. Evaluating
 the conditions with the tied pins as one signal gives 35.21 mW of SRAM
-internal power instead of 16.65 mW. The independent evaluation reproduces
-sign-off's figure for every instance to within 0.01 uW, which confirms
-the cause. The missing 18.57 mW is not in the IR or current-density results of
-run 12.
+internal power instead of 16.65 mW, in run 12 and again in run 14. On run
+12's activity the independent evaluation reproduced sign-off's figure for
+every instance to within 0.01 uW, which confirms the cause. Run 12's IR and
+current-density results left the missing 18.57 mW out. Run 14's include the
+18.55 mW that ``power.macro_mw`` adds.
 
 SRAM access power
 -----------------
@@ -73,7 +103,7 @@ internal power of the port clock at the typical corner (typ_1p20V_25C). That
 is the corner of sign-off's power check and of the nominal supply. The slow
 model (1.08 V) gives 17% to 19% less energy, which would understate the peak.
 
-.. list-table:: SRAM accesses at the peak workload (run 12, antenna stage, typical corner)
+.. list-table:: SRAM accesses at the peak workload (run 14, typical corner, estimate)
    :header-rows: 1
    :widths: 22 10 22 16 16 14
 
@@ -227,10 +257,9 @@ and drained during it. A steady 0.5 words a cycle would add about 1.4 mW,
 which no run has measured.
 
 ``scripts/power_sram_access.py`` computes this table and the settings below
-from a sign-off folder. Run 12's own folder had been replaced by a later run
-when the script was written, so it was run on the sign-off run of the ECO
-stage's database (``build/signoff/lathe_rcu_eco1``), whose SRAM activity and
-SRAM internal power equal run 12's. You can rerun it on a newer run with::
+from a sign-off folder. The table is from its run on run 14's sign-off
+folder, whose rates and energies round to the same figures as run 12's. You
+can rerun it on a newer run with::
 
    scripts/power_sram_access.py build/signoff/lathe_rcu
 
@@ -248,11 +277,13 @@ expected-data macros.
    macro_mw.RM_IHPSG13_2P_512x16_c2_bm_bist = 0.99
    macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.01
 
-These values add 18.55 mW, so sign-off would report about 91.9 mW at the
-peak workload. They must be recomputed when the workload or the netlist
-changes. On a run that already has them, compare the script's SRAM total
-with that run's ``macro_power_mw`` rather than taking its proposed values. If OpenSTA later evaluates the tied enables as one signal, the values
-must be removed.
+These values add 18.55 mW, and run 14's sign-off with them reports 91.96 mW
+at the peak workload. They must be recomputed when the workload or the
+netlist changes. On a run that already has them, compare the script's SRAM
+total with that run's ``macro_power_mw`` rather than taking its proposed
+values. On run 14 the script gives 35.24 mW against a ``macro_power_mw`` of
+35.22 mW, and it proposes the same values to two decimals. If OpenSTA later
+evaluates the tied enables as one signal, the values must be removed.
 
 Static drop
 -----------
@@ -263,38 +294,40 @@ each rail is a standard-cell pin on the Metal1 rails at the south edge, under
 the lanes and farthest from the taps. Sign-off's node voltages cover only
 instance pins, so the table gives no worst node on the upper layers.
 
-.. list-table:: Worst static drop (run 12, antenna stage, at 73.3 mW)
+.. list-table:: Worst static drop (run 14, at 91.96 mW)
    :header-rows: 1
-   :widths: 12 20 28 12 28
+   :widths: 16 28 40 16
 
    * - Rail
      - Drop
      - Place (x, y in um)
      - Layer
-     - Estimate at 91.9 mW
    * - ``VDD``
-     - 12.3 mV, 1.03%
-     - 1,416.72, 71.82
+     - 13.6 mV, 1.13%
+     - 1,369.2, 79.89
      - Metal1
-     - 15.4 mV, 1.29%
    * - ``VSS``
-     - 13.1 mV, 1.09%
-     - 1,448.88, 68.43
+     - 14.5 mV, 1.21%
+     - 1,635.6, 67.65
      - Metal1
-     - 16.4 mV, 1.37%
 
-The estimates scale the drop with the total power (91.89 / 73.32 = 1.253).
-They are likely pessimistic, because the added current is drawn by the SRAMs
-in the north half close to the taps, while the worst nodes are 1,700 um south
-of them. Both estimates are within 1.6%.
+The places are the pins that sign-off's IR check names (a clock buffer of
+``lane[11]`` on ``VDD`` and one of ``lane[4]`` on ``VSS``). Neighbouring pins
+on the same rails read the same voltage. Both rails are within 1.6%. Run 12's
+drop scaled to the corrected power gave 15.4 mV and 16.4 mV, more than run 14
+measured, although the two runs do not share a database. The added SRAM
+current is drawn in the north half close to the taps, while the worst nodes
+are 1,700 um south of them.
 
 .. figure:: lathe_rcu_ir_vdd.png
 
-   Static drop on the Metal1 rails of ``VDD`` (run 12, antenna stage, at 73.3 mW)
+   Static drop on the Metal1 rails of ``VDD`` (run 14, at 91.96 mW, worst
+   13.57 mV)
 
 .. figure:: lathe_rcu_ir_vss.png
 
-   Static rise on the Metal1 rails of ``VSS`` (run 12, antenna stage, at 73.3 mW)
+   Static rise on the Metal1 rails of ``VSS`` (run 14, at 91.96 mW, worst
+   14.52 mV)
 
 Current density
 ---------------
@@ -303,67 +336,67 @@ The specification (section "Current density") requires the grid and via
 current at 1.25 times the peak-workload power to stay under 70% of the DC
 limits of the technology LEF at 125 C. The LEF gives one average DC limit a
 layer, and that limit is taken as the 125 C one. The figures come from
-``make check-current-density`` on run 12's IR currents, which already applies
-the 1.25. The grid has no Metal2 to Metal4 wires outside its via stacks, and
-it does not use TopVia2 or TopMetal2.
+``make check-current-density`` on run 14's IR currents at 91.96 mW, which
+already applies the 1.25. The grid has no Metal2 to Metal4 wires outside its
+via stacks, and it does not use TopVia2 or TopMetal2.
 
-.. list-table:: Worst segment of each layer at 1.25 times peak current (run 12, antenna stage)
+.. list-table:: Worst segment of each layer at 1.25 times peak current (run 14)
    :header-rows: 1
-   :widths: 13 14 11 32 15 15
+   :widths: 14 14 12 14 46
 
    * - Layer
      - LEF limit
      - Share
+     - Current
      - Place (um), net
-     - Estimate at 91.9 mW
-     - Near the SRAMs, at most
    * - Metal1
      - 1 mA/um
-     - 53.8%
-     - 1,078.17 to 1,080.53, 86.94, 0.44 um wide, ``VDD``
-     - 67.4%
-     - no SRAM current
+     - 62.2%
+     - 0.219 mA
+     - 1,546.32 to 1,546.58, 68.04, 0.44 um wide, ``VSS``
    * - Via1 to Via3
      - 0.4 mA a cut
-     - 15.1%
+     - 17.6%
+     - 0.226 mA
      - 1,546.81, 68.04, 4 cuts, ``VSS``
-     - 18.9%
-     - no SRAM current
    * - Via4
      - 0.4 mA a cut
-     - 15.1%
+     - 17.6%
+     - 0.226 mA
      - 1,545.55, 68.04, 4 cuts, ``VSS``
-     - 18.9%
-     - 29.5%
    * - Metal5
      - 2 mA/um
-     - 34.0%
-     - 1,246.99 to 1,254.51, 1,721, 2 um wide, ``VDD``
-     - 42.6%
-     - 66.4%
+     - 42.7%
+     - 1.365 mA
+     - 1,246.99 to 1,254.51, 1,721.07 to 1,721.79, 2 um wide, ``VDD``
    * - TopVia1
      - 1.4 mA a cut
-     - 3.3%
+     - 3.9%
+     - 0.173 mA
      - 1,546.81, 65.00, 4 cuts, ``VSS``
-     - 4.1%
-     - 6.4%
    * - TopMetal1
      - 15 mA/um
-     - 13.1%
-     - 1,263.75, 1,759.04 to 1,278.75, 1,764.04 under the third tap, 10 um wide, ``VDD``
-     - 16.4%
-     - 25.6%
+     - 16.1%
+     - 19.360 mA
+     - 1,263.75, 1,759.04 to 1,278.75, 1,764.04 under the third tap, 10 um
+       wide, ``VDD``
 
-The estimate scales every segment by 1.253. The added current does not
-spread evenly, so the last column bounds the layers that feed the SRAMs. A
-macro's current leaves the grid at its Metal4 supply pins through Via4 from
-Metal5, and a segment near a fail-log macro can rise by that macro's own
-factor, 4.76 / 2.44 = 1.95. The worst Metal5 segment lies over ``u_log0l``
-beside the third ``VDD`` tap and is such a segment. The Metal1 rails and the
-Via1 to Via3 stacks serve standard cells only, whose power does not change,
-so their run-12 shares (53.8% and 15.1%) are expected to hold and the scaled
-estimate is pessimistic for them. Every layer stays under 70% in both
-columns.
+Every layer stays under 70%. The worst Metal1, via and TopVia1 segments are
+at the south edge under the third ``VSS`` trunk, where the Metal1 rails of
+the standard cells meet the via stack, about 600 um south of the nearest
+SRAM. Run 12 expected its Metal1 share of 53.8% to hold, since standard-cell
+power barely changed, but run 14's worst Metal1 segment reads 62.2% on a
+different rail. Its cause was not analysed.
+
+The layers that feed the SRAMs (Via4, Metal5, TopVia1 and TopMetal1) carry
+currents that rest on the SRAM abstract and on the ``power.macro_mw`` share,
+so their figures near the SRAMs are estimates. A macro's current leaves the
+grid at its Metal4 supply pins through Via4 from Metal5. The worst Metal5
+segment lies over ``u_log0l`` beside the third ``VDD`` tap. The settings put
+the mean of the 512x32 macros on every instance, which leaves ``u_log0l``
+with 4.51 mW of the 4.76 mW that the access count gives it. A segment that
+carries only that macro's current can therefore rise by 4.76 / 4.51 = 1.06,
+which would take the worst Metal5 segment to about 45.1% (estimate).
 
 Model limits
 ------------
@@ -378,7 +411,7 @@ The following figures rest on simplified SRAM views.
      - Model
    * - SRAM power, both columns
      - Typical Liberty only. Slow and fast models exist (28.8 mW and 45.2 mW
-       of SRAM power on the same activity), but sign-off's power check reads
+       of SRAM power on run 14's activity), but sign-off's power check reads
        the typical one. The energy of an access is a scalar, with no
        dependence on slew, load, address or data.
    * - SRAM leakage
@@ -392,8 +425,10 @@ The following figures rest on simplified SRAM views.
 Not covered
 -----------
 
-The corrected power has not been through sign-off's IR check. The
-estimates above must be replaced by the figures of a sign-off run with the
-``power.macro_mw`` settings. Such a run will also move ``power_mw`` by about
-25% from the figure recorded in ``signoff.csv``, so the record check will
-fail until the record is rewritten. Dynamic drop was not analysed.
+Run 14 is the first sign-off run with the ``power.macro_mw`` settings, so
+its IR and current-density figures include the corrected SRAM power. Its
+record check did not compare ``power_mw`` with the record, because the run
+wrote its figures to ``signoff.csv`` instead. The added power of each macro
+is the mean of its instances, the drop inside the SRAMs is not covered, and
+sign-off's power and IR checks ran at the typical corner only. Dynamic drop
+was not analysed.

@@ -273,6 +273,58 @@ parasitics.
      - 0
      - 0 router markers; DRC and LVS clean; SIGNOFF PASS; no gate over
        the ratio in the strict deck
+   * - 13
+     - one ``make signoff`` from a clean clone at 3155503: SRAM diodes and
+       clock buffers before global routing, two repair passes on the global
+       routes, the electrical split inside the ECO rounds, 12 threads
+     - global route
+     - +0.027
+     - 0.00
+     - +0.068 slow, -0.043 fast
+     - 0
+     - n/a
+   * - 13
+     - as above
+     - ECO round 2, before (sign-off's parasitics)
+     - +0.221
+     - 0.00
+     - -0.134 slow, -0.082 fast
+     - 0
+     - stopped with its session in the second round; build lost
+   * - 14
+     - one ``make signoff`` from a clean clone at 8506381: delay cells after
+       each repair pass on the global routes, a third ECO round, antenna
+       repair carried across rounds
+     - global route
+     - +0.041
+     - 0.00
+     - -0.196 slow, -0.169 fast
+     - 0
+     - n/a
+   * - 14
+     - as above; detailed routing converged in 8 iterations
+     - detailed route, sign-off's parasitics
+     - -0.010
+     - -0.010
+     - -0.015 slow, -0.014 fast
+     - 0
+     - 0 router markers, 0 antenna nets
+   * - 14
+     - as above; three ECO rounds (the third with nothing to mend), 143
+       minutes in all
+     - ECO round 3, sign-off
+     - +0.054
+     - 0.00
+     - met (+0.050 worst, at fast)
+     - 0
+     - 0 router markers; DRC and LVS clean; SIGNOFF PASS; strict antenna
+       probe failed (20 gates at 200.2 to 219.0)
+
+Runs 13 and 14 are one ``make signoff`` each from a clean clone, with no
+manual step. Run 13 was stopped with its session in its second ECO round,
+and its build was lost with the machine (``routed_run13.rst``). Run 14 took
+143 minutes to SIGNOFF PASS and its own checks, of which the strict antenna
+probe failed (``routed_run14.rst``).
 
 Run 12's figures from the detailed route on are sign-off's, on its own
 extraction, and its ECO figures are those of the whole ``signoff run`` on
@@ -334,5 +386,9 @@ Records
 - ``routed_run12.rst``: run 12, the straps clear of the SRAM pin edges, the
   converged route, the ECO rounds, the electrical stage, the antenna stage
   and the rebuild from a clean checkout.
+- ``routed_run13.rst``: run 13, the flow changes for one run from a clean
+  clone, and the run to its second ECO round.
+- ``routed_run14.rst``: run 14, the one-go run to SIGNOFF PASS, the strict
+  antenna probe's miss and the antenna round that followed.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.
