@@ -781,7 +781,10 @@ Known limits
        kit's antenna deck, which is not a sign-off check, covers that gap. On
        run 14's final database the probe failed. Sixteen SRAM inputs and four
        cell inputs are over the kit's ratio of 200, although sign-off's check
-       passed, and the views are made from that database. The abstract LEF
+       passed, and the views are made from that database. The flow's antenna
+       round now puts a diode on each of those nets, and on run 14's build it
+       left no gate over the ratio, but views from a database with that round
+       are not yet handed off. The abstract LEF
        carries no antenna figures for its pins, so check the nets that you
        connect to the block on the merged GDS.
      - 40 gate markers in the probe, at ratios of 200.2 to 219.0 against 200.

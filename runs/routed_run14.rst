@@ -347,3 +347,40 @@ Stage times
 Run 12's stages ran at 8 threads, started by hand. Runs 13 and 14 ran at 12
 threads. The global-route stage is the slowest per result: its first hold
 repair took 1,118 s of its 28 minutes.
+
+Antenna round
+-------------
+
+Which SRAM inputs go over the ratio moves from run to run with the routes,
+so a fixed list of pins cannot hold them. The flow now runs the strict probe
+on the third ECO round's GDS and puts a diode on the net of each pin that the
+probe's gate markers lead to, cell inputs included, then reroutes those nets
+(``flow/scripts/antenna_round.tcl``, commit 6747336). The round was run on
+run 14's build in a clone at that commit, with the build copied and the
+sources dated before it, so that only the new stages ran: the probe of the
+third round's GDS, the antenna round, the final report and GDS, sign-off, the
+probe of the final GDS and the own checks, 55 minutes in all::
+
+   Antenna pins: 40 gate markers lead to 19 pins
+   Antenna round: 19 diodes, rerouting 23 nets
+   Antenna round: 0 nets over the ratio in OpenROAD's check
+   SIGNOFF PASS lathe_rcu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   antenna probe: 0 gate markers over the cumulative metal ratio without a diode
+
+Two of the 19 pins are the clock and reset inputs of
+``u_mbist.gen_compare[6].b_capture[7]``, to which the probe's six markers in
+that flop were matched as the nearest input pins. The router cleared its
+markers in four iterations (146, 30, 21, 1, 0). Sign-off's figures moved by
+less than 1 ps of setup slack (+0.054 ns), hold stayed at +0.050 ns, and the
+IR drop, power and electrical figures were unchanged. The own checks all
+passed on the new netlist: the scan shift (11,263 of 11,263 flops), the
+memory BIST of all 11 macros, the four-state simulation, the current density
+and the four damaged inputs, and ``scan_en`` kept 5.724 ns of setup slack at
+slow.
+
+This database passes sign-off and every own check, but it was not built by
+one run: run 14 built the stages up to the third ECO round from a clean
+clone, and the antenna round was added after it. A run of the whole flow,
+antenna round included, from a clean clone is the next step. With the probe
+of the third round's GDS (18 minutes), the round (7 minutes) and one more
+final report and GDS (5 minutes), it should take about three hours.

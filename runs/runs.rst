@@ -319,12 +319,23 @@ parasitics.
      - 0
      - 0 router markers; DRC and LVS clean; SIGNOFF PASS; strict antenna
        probe failed (20 gates at 200.2 to 219.0)
+   * - 14
+     - as above, with the antenna round of 6747336 added on run 14's build:
+       19 diodes at the pins that the strict probe's markers lead to
+     - antenna round, sign-off
+     - +0.054
+     - 0.00
+     - met (+0.050 worst, at fast)
+     - 0
+     - 0 router markers; DRC and LVS clean; SIGNOFF PASS; no gate over the
+       ratio in the strict deck; every own check passed
 
 Runs 13 and 14 are one ``make signoff`` each from a clean clone, with no
 manual step. Run 13 was stopped with its session in its second ECO round,
 and its build was lost with the machine (``routed_run13.rst``). Run 14 took
 143 minutes to SIGNOFF PASS and its own checks, of which the strict antenna
-probe failed (``routed_run14.rst``).
+probe failed. The antenna round that followed was run on its build, not from
+a clean clone, and passed every check (``routed_run14.rst``).
 
 Run 12's figures from the detailed route on are sign-off's, on its own
 extraction, and its ECO figures are those of the whole ``signoff run`` on

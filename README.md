@@ -11,40 +11,42 @@ standard cells and 11 two-port SRAMs.
 
 ![Routed layout](runs/lathe_rcu_routed.png)
 
-The picture is the routed block of run 12 after its ECO stages (2830.56 um
-by 1769.04 um, supply wires hidden): the three SRAM strips in the north half,
-`u_seed` at the west end of the logic band, the lanes under the response pins
-and all 529 signal pins on the south edge.
+The picture is the routed block of run 14 after its third ECO round
+(2830.56 um by 1769.04 um, supply wires hidden): the three SRAM strips in
+the north half, `u_seed` at the west end of the logic band, the lanes under
+the response pins and all 529 signal pins on the south edge.
 
-**Sign-off status: not yet signed off in one run.** Run 12 reached SIGNOFF
-PASS, but on a database built stage by stage. Its later ECO stages (two ECO
-rounds, an electrical stage, a third round and an antenna stage) were started
-by hand, and the sign-off configuration was pointed at each stage in turn.
-The specification signs the block off only on one `make signoff` from a clean
-checkout that ends in SIGNOFF PASS with the project's own checks passing, and
-that run is open. The flow has since been changed so that such a run fits in
-five hours (run 13, `runs/routed_run13.rst`). The figures below are run 12's
-until that run lands. The runs and their figures are recorded in
-`runs/routed_run12.rst`.
+**Sign-off status: not yet signed off in one run.** Run 14 was one
+`make signoff` from a clean clone at commit 8506381. It reached SIGNOFF PASS
+in 143 minutes, and every own check passed except the strict antenna probe,
+which found 20 gates at antenna ratios of 200.2 to 219.0 against the kit's
+200 (sign-off's own antenna check passed them). The flow has since gained an
+antenna round, which puts a diode at each pin that the probe's markers lead
+to. Run on run 14's build, that round gave SIGNOFF PASS with every own check
+passing, the probe included, but the database was not built by one run. The
+specification signs the block off only on one `make signoff` from a clean
+checkout, so the run of the whole flow with the antenna round is open, and
+release 1.0 waits for it. The figures below are run 14's; the records are in
+`runs/routed_run14.rst`.
 
 ## Targets
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.280 ns worst setup slack in `func` and `bist` at slow, +8.059 ns in `shift`; sign-off, extracted parasitics | run 12, antenna stage |
-| Hold at slow and fast, 50 ps uncertainty | worst +0.035 ns over all modes at slow, typical and fast (slow +0.085, fast +0.035 ns in `func`) | run 12, antenna stage |
-| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks; port slack inside the setup figure above; registers on port paths within 431 ps of the mean clock arrival | run 12, antenna stage |
-| Starting utilization 50% | 50.02% at the floorplan (frozen outline, see RTL freeze) | run 12 |
-| Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 1.03% (12.3 mV) on VDD and 1.09% (13.1 mV) on VSS at the peak workload's 73.3 mW, fed at the ten north taps | run 12, antenna stage |
-| Grid and via current under 70% of the LEF's DC limit at 125 C | worst 53.8% of the limit (a Metal1 VDD rail), Metal5 34.0%, TopMetal1 13.1%, vias at most 15.1%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 12, antenna stage |
-| DRC and LVS clean | DRC clean with the kit's main decks (0 markers; extra rules not run, see Tools), LVS clean, no router marker | run 12, antenna stage |
+| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.054 ns worst setup slack in `func` and `bist` at slow, +5.732 ns in `shift` with `scan_en` timed; sign-off, extracted parasitics | run 14 |
+| Hold at slow and fast, 50 ps uncertainty | worst +0.050 ns over all modes at slow, typical and fast (slow +0.138, fast +0.050 ns) | run 14 |
+| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks; port slack inside the setup figure above; `scan_en` met in `shift` with 5.725 ns of setup and 1.210 ns of hold slack at slow (`make scan-enable`) | run 14 |
+| Starting utilization 50% | 50.02% at the floorplan (frozen outline, see RTL freeze); die area 5,007,374 um2 within the locked goal | run 14 |
+| Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 1.13% (13.6 mV) on VDD and 1.21% (14.5 mV) on VSS at the peak workload's 91.96 mW (SRAM access power estimated from the Liberty energies), fed at the ten north taps | run 14 |
+| Grid and via current under 70% of the LEF's DC limit at 125 C | worst 62.2% of the limit (a Metal1 VSS rail), Metal5 42.7%, TopMetal1 16.1%, vias at most 17.6%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 14 |
+| DRC and LVS clean | DRC clean with the kit's main decks (0 markers; extra rules not run, see Tools), LVS clean, no router marker | run 14 |
 | Response pin to fail flag at most four cycles | 4 cycles | bench `test=workload` |
 | Pattern of N shifts in at most N + 8 cycles | N + 8 in every timed pattern | bench `test=workload`, `test=mixed` at D = 1 and 16 |
-| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,953 after synthesis at a queue depth of 6; 29,398 counted by sign-off on the final netlist | run 12, antenna stage |
+| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,953 after synthesis at a queue depth of 6; 29,398 counted by sign-off on the final netlist | run 14 |
 
-Figures from the bench are those of the whole `signoff run` (`make signoff`)
-on run 12's final database, as are the layout figures; the runs before it
-are recorded in `runs/routed_run12.rst`.
+Figures from the bench are those of the whole `signoff run` in run 14's
+`make signoff`, as are the layout figures. Run 14's antenna round on the same
+build moved none of these figures by more than 1 ps or 0.1%.
 
 ## Verification
 
