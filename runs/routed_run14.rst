@@ -384,3 +384,12 @@ clone, and the antenna round was added after it. A run of the whole flow,
 antenna round included, from a clean clone is the next step. With the probe
 of the third round's GDS (18 minutes), the round (7 minutes) and one more
 final report and GDS (5 minutes), it should take about three hours.
+
+A trial of the release bars, ``signoff run --release`` into a folder of its
+own, on the same build and that clone's record of its sign-off run, passed::
+
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF PASS lathe_rcu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It is not a release: the build is not that of one run from a clean clone,
+and the clone's ``runs/signoff.csv`` was not committed.
