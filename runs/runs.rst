@@ -349,8 +349,8 @@ and GDS. ``lathe_rcu_routed.png`` is its layout after the antenna stage,
 ``lathe_rcu_congestion_run12.png`` its global-route congestion, and
 ``lathe_rcu_ir_vdd.png`` and ``lathe_rcu_ir_vss.png`` its static drop on
 Metal1. ``signoff.csv`` is generated: ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``) wrote it from the whole run on run 12's final
-database, the antenna stage's, and sign-off's record check holds later runs
+SIGNOFF_ARGS=--record``) wrote it from run 14's whole run on its final
+database, the third ECO round's, and sign-off's record check holds later runs
 to it.
 
 Run 10's detailed-route figures are sign-off's, on its own extraction of the
