@@ -345,8 +345,9 @@ build from a clean checkout matched it byte for byte up to the routed
 database (``routed_run12.rst``). Its route step took 72 minutes, the ECO
 rounds 75 and 41, the electrical stage 40, the third round 37 and the antenna
 stage 32 and 14 in its two runs, each with 7 or 8 more for the final report
-and GDS. ``lathe_rcu_routed.png`` is its layout after the antenna stage,
-``lathe_rcu_congestion_run12.png`` its global-route congestion, and
+and GDS. ``lathe_rcu_congestion_run12.png`` is its global-route congestion.
+Its layout and IR pictures were replaced by those of run 14:
+``lathe_rcu_routed.png`` is run 14's layout after its third ECO round, and
 ``lathe_rcu_ir_vdd.png`` and ``lathe_rcu_ir_vss.png`` its static drop on
 Metal1. ``signoff.csv`` is generated: ``signoff run --record`` (``make signoff
 SIGNOFF_ARGS=--record``) wrote it from run 14's whole run on its final
