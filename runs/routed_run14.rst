@@ -393,3 +393,12 @@ own, on the same build and that clone's record of its sign-off run, passed::
 
 It is not a release: the build is not that of one run from a clean clone,
 and the clone's ``runs/signoff.csv`` was not committed.
+
+The views were written from both databases (``make views``) and checked the
+same way on each: the three mode SDCs read back on the views alone with no
+message and no unconstrained endpoint (``views-check``), the five damaged
+copies were each caught (``views-check-fault``), the port arcs of the models
+were compared with the block's own timing (``views-arcs``), and the abstract
+showed the ten TopMetal1 taps, the 529 signal pins in the interface's order
+and nothing on TopMetal2 (``views-lef-check``). The integration notes give
+the figures of the third round's database.
