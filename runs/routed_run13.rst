@@ -6,8 +6,8 @@ clean clone, with ``build/`` a link to an empty folder under ``/var/cache``
 and no manual step between its stages. Run 12 had reached SIGNOFF PASS on a
 database built stage by stage: its ECO stages were started by hand, and the
 clean rebuild of it was stopped in the first ECO round. At about 6.5 hours
-of build and 35 minutes of sign-off it could not run in one go within a
-session, so the flow was changed first.
+of build and 35 minutes of sign-off it could not run in one go within the
+five hours that a run may take, so the flow was changed first.
 
 Flow changes
 ------------
@@ -183,8 +183,8 @@ three below hold. Its hold repair and delay cells
 were judged on placement estimates of the nets it had just changed, which
 the routed wires then missed.
 
-The second round was still routing when the session that ran it stopped, at
-about 3 hours 20 minutes into the run, and the stop ended the run. Its build
+The second round was still routing when the machine was stopped, at about
+3 hours 20 minutes into the run, which ended the run. Its build
 folder was lost with the machine, so the second round's result, sign-off and
 the own checks of this run were never read.
 

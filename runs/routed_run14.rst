@@ -3,8 +3,8 @@ Routed run 14
 
 Run 14 is the second run of the whole flow in one ``make signoff`` from a
 clean clone, with ``build/`` a link to an empty folder under ``/var/cache``
-and no manual step between its stages. Run 13 was ended by the stop of its
-session in the second ECO round, and its build was lost with the machine.
+and no manual step between its stages. Run 13 was ended by a stop of its
+machine in the second ECO round, and its build was lost with the machine.
 
 Flow changes
 ------------

@@ -290,7 +290,7 @@ parasitics.
      - 0.00
      - -0.134 slow, -0.082 fast
      - 0
-     - stopped with its session in the second round; build lost
+     - stopped with its machine in the second round; build lost
    * - 14
      - one ``make signoff`` from a clean clone at 8506381: delay cells after
        each repair pass on the global routes, a third ECO round, antenna
@@ -331,7 +331,7 @@ parasitics.
        ratio in the strict deck; every own check passed
 
 Runs 13 and 14 are one ``make signoff`` each from a clean clone, with no
-manual step. Run 13 was stopped with its session in its second ECO round,
+manual step. Run 13 was stopped with its machine in its second ECO round,
 and its build was lost with the machine (``routed_run13.rst``). Run 14 took
 143 minutes to SIGNOFF PASS and its own checks, of which the strict antenna
 probe failed. The antenna round that followed was run on its build, not from
