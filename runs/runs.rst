@@ -329,6 +329,24 @@ parasitics.
      - 0
      - 0 router markers; DRC and LVS clean; SIGNOFF PASS; no gate over the
        ratio in the strict deck; every own check passed
+   * - 15
+     - one ``make signoff`` from a clean clone at c54dd6d, the flow of run 14
+       with the antenna round; every stage to the third ECO round as in run 14
+     - global route
+     - +0.041
+     - 0.00
+     - -0.196 slow, -0.169 fast
+     - 0
+     - n/a
+   * - 15
+     - as above; 19 diodes in the antenna round, 150 minutes in all
+     - antenna round, sign-off
+     - +0.054
+     - 0.00
+     - met (+0.050 worst, at fast)
+     - 0
+     - 0 router markers; DRC and LVS clean; SIGNOFF PASS; no gate over the
+       ratio in the strict deck; every own check passed
 
 Runs 13 and 14 are one ``make signoff`` each from a clean clone, with no
 manual step. Run 13 was stopped with its machine in its second ECO round,
@@ -336,6 +354,9 @@ and its build was lost with the machine (``routed_run13.rst``). Run 14 took
 143 minutes to SIGNOFF PASS and its own checks, of which the strict antenna
 probe failed. The antenna round that followed was run on its build, not from
 a clean clone, and passed every check (``routed_run14.rst``).
+Run 15, the first whole run with the antenna round, took 150 minutes to
+SIGNOFF PASS with every own check passing, the strict probe included, and is
+the block's sign-off run (``routed_run15.rst``).
 
 Run 12's figures from the detailed route on are sign-off's, on its own
 extraction, and its ECO figures are those of the whole ``signoff run`` on
@@ -346,13 +367,12 @@ database (``routed_run12.rst``). Its route step took 72 minutes, the ECO
 rounds 75 and 41, the electrical stage 40, the third round 37 and the antenna
 stage 32 and 14 in its two runs, each with 7 or 8 more for the final report
 and GDS. ``lathe_rcu_congestion_run12.png`` is its global-route congestion.
-Its layout and IR pictures were replaced by those of run 14:
-``lathe_rcu_routed.png`` is run 14's layout after its third ECO round, and
-``lathe_rcu_ir_vdd.png`` and ``lathe_rcu_ir_vss.png`` its static drop on
+Its layout and IR pictures were replaced by those of run 15:
+``lathe_rcu_routed.png`` is run 15's final layout, after its antenna round,
+and ``lathe_rcu_ir_vdd.png`` and ``lathe_rcu_ir_vss.png`` its static drop on
 Metal1. ``signoff.csv`` is generated: ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``) wrote it from run 14's whole run on its final
-database, the third ECO round's, and sign-off's record check holds later runs
-to it.
+SIGNOFF_ARGS=--record``) wrote it from run 15's whole run on its final
+database, and sign-off's record check holds later runs to it.
 
 Run 10's detailed-route figures are sign-off's, on its own extraction of the
 routed database before the ECO (``routed_run10.rst``). Its global route took
@@ -402,5 +422,7 @@ Records
   clone, and the run to its second ECO round.
 - ``routed_run14.rst``: run 14, the one-go run to SIGNOFF PASS, the strict
   antenna probe's miss and the antenna round that followed.
+- ``routed_run15.rst``: run 15, the sign-off run, with the antenna round in
+  the flow.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.

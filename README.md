@@ -11,42 +11,38 @@ standard cells and 11 two-port SRAMs.
 
 ![Routed layout](runs/lathe_rcu_routed.png)
 
-The picture is the routed block of run 14 after its third ECO round
-(2830.56 um by 1769.04 um, supply wires hidden): the three SRAM strips in
-the north half, `u_seed` at the west end of the logic band, the lanes under
-the response pins and all 529 signal pins on the south edge.
+The picture is the final routed block of run 15 (2830.56 um by 1769.04 um,
+supply wires hidden): the three SRAM strips in the north half, `u_seed` at
+the west end of the logic band, the lanes under the response pins and all
+529 signal pins on the south edge.
 
-**Sign-off status: not yet signed off in one run.** Run 14 was one
-`make signoff` from a clean clone at commit 8506381. It reached SIGNOFF PASS
-in 143 minutes, and every own check passed except the strict antenna probe,
-which found 20 gates at antenna ratios of 200.2 to 219.0 against the kit's
-200 (sign-off's own antenna check passed them). The flow has since gained an
-antenna round, which puts a diode at each pin that the probe's markers lead
-to. Run on run 14's build, that round gave SIGNOFF PASS with every own check
-passing, the probe included, but the database was not built by one run. The
-specification signs the block off only on one `make signoff` from a clean
-checkout, so the run of the whole flow with the antenna round is open, and
-release 1.0 waits for it. The figures below are run 14's; the records are in
-`runs/routed_run14.rst`.
+**Sign-off status: signed off by run 15.** Run 15 was one
+`make signoff SIGNOFF_ARGS=--record` from a clean clone at commit c54dd6d,
+with `build/` a link to an empty folder and no manual step. In 150 minutes
+it gave SIGNOFF PASS, and every own check passed: the scan shift through all
+16 chains, the memory BIST of the 11 macros, the four-state simulation, the
+current density, the four damaged inputs and the strict antenna probe (no
+gate over the kit's ratio after the antenna round). `signoff/pending` is
+empty and has been removed. The figures below are run 15's; the record is
+`runs/routed_run15.rst`.
 
 ## Targets
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.054 ns worst setup slack in `func` and `bist` at slow, +5.732 ns in `shift` with `scan_en` timed; sign-off, extracted parasitics | run 14 |
-| Hold at slow and fast, 50 ps uncertainty | worst +0.050 ns over all modes at slow, typical and fast (slow +0.138, fast +0.050 ns) | run 14 |
-| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks; port slack inside the setup figure above; `scan_en` met in `shift` with 5.725 ns of setup and 1.210 ns of hold slack at slow (`make scan-enable`) | run 14 |
-| Starting utilization 50% | 50.02% at the floorplan (frozen outline, see RTL freeze); die area 5,007,374 um2 within the locked goal | run 14 |
-| Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 1.13% (13.6 mV) on VDD and 1.21% (14.5 mV) on VSS at the peak workload's 91.96 mW (SRAM access power estimated from the Liberty energies), fed at the ten north taps | run 14 |
-| Grid and via current under 70% of the LEF's DC limit at 125 C | worst 62.2% of the limit (a Metal1 VSS rail), Metal5 42.7%, TopMetal1 16.1%, vias at most 17.6%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 14 |
-| DRC and LVS clean | DRC clean with the kit's main decks (0 markers; extra rules not run, see Tools), LVS clean, no router marker | run 14 |
+| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.054 ns worst setup slack in `func` and `bist` at slow, +5.731 ns in `shift` with `scan_en` timed; sign-off, extracted parasitics | run 15 |
+| Hold at slow and fast, 50 ps uncertainty | worst +0.050 ns over all modes at slow, typical and fast (slow +0.138, fast +0.050 ns) | run 15 |
+| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks; port slack inside the setup figure above; `scan_en` met in `shift` with 5.724 ns of setup and 1.210 ns of hold slack at slow (`make scan-enable`) | run 15 |
+| Starting utilization 50% | 50.02% at the floorplan (frozen outline, see RTL freeze); die area 5,007,374 um2 within the locked goal | run 15 |
+| Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 1.13% (13.6 mV) on VDD and 1.21% (14.5 mV) on VSS at the peak workload's 91.96 mW (SRAM access power estimated from the Liberty energies), fed at the ten north taps | run 15 |
+| Grid and via current under 70% of the LEF's DC limit at 125 C | worst 62.2% of the limit (a Metal1 VSS rail), Metal5 42.7%, TopMetal1 16.1%, vias at most 17.6%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 15 |
+| DRC and LVS clean | DRC clean with the kit's main decks (0 markers; extra rules not run, see Tools), LVS clean, no router marker | run 15 |
 | Response pin to fail flag at most four cycles | 4 cycles | bench `test=workload` |
 | Pattern of N shifts in at most N + 8 cycles | N + 8 in every timed pattern | bench `test=workload`, `test=mixed` at D = 1 and 16 |
-| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,953 after synthesis at a queue depth of 6; 29,398 counted by sign-off on the final netlist | run 14 |
+| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,953 after synthesis at a queue depth of 6; 29,398 counted by sign-off on the final netlist | run 15 |
 
-Figures from the bench are those of the whole `signoff run` in run 14's
-`make signoff`, as are the layout figures. Run 14's antenna round on the same
-build moved none of these figures by more than 1 ps or 0.1%.
+Figures from the bench are those of the whole `signoff run` in run 15's
+`make signoff`, as are the layout figures.
 
 ## Verification
 
@@ -130,7 +126,7 @@ copies. CI calls it from `.ci/run`.
 | `tb/` | self-checking top-level testbench, eight runs |
 | `doc/` | specification, interface, design review |
 | `flow/` | ORFS configuration, constraints by mode, and the Tcl hooks for synthesis, floorplan, pins, macros, power grid, placement, scan stitching, clock tree, routing, ECO and views |
-| `signoff/` | sign-off configuration, the locked limits, and the list of open items |
+| `signoff/` | sign-off configuration and the locked limits; `signoff/pending` lists the open items while there are any |
 | `scripts/`, `tests/` | the project's own checks and their test inputs |
 | `runs/` | run table and run records with report excerpts |
 
