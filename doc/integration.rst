@@ -8,8 +8,9 @@ on the south edge and its ten supply taps on the north edge. The ports,
 frame formats and ring registers are given in "Lathe-RCU interface", and the
 budgets behind the constraints in "Lathe-RCU specification".
 
-The figures below come from the final database of run 14, written by its
-third ECO round, with sign-off's extraction of that database. Each table names
+The figures below come from the final database of run 15, written by its
+antenna round, with sign-off's extraction of that database. Run 15 is the
+block's sign-off run. Each table names
 the run that made its figures.
 
 Outline and placement
@@ -50,10 +51,10 @@ interface", section "Ports", from west to east, and every bus runs from bit 0
 in the west. Each pin is a Metal2 rectangle 0.2 um wide and 1.0 um deep at
 the die edge (y = 0 to 1 um), on the Metal2 track grid. Neighbouring pins of
 a group are 4.80 um or 5.28 um apart, and groups are about 25 um apart. The
-table gives the pin centres from the abstract LEF of run 14, which match its
+table gives the pin centres from the abstract LEF of run 15, which match its
 database. Every centre in the table is unchanged from run 12.
 
-.. list-table:: Signal pins of run 14
+.. list-table:: Signal pins of run 15
    :header-rows: 1
    :widths: 26 8 10 56
 
@@ -170,7 +171,7 @@ supplies are both on ``VDD`` inside the block. Supply enters only at ten
 TopMetal1 pins on the north edge, five a rail, each 20 um wide and 5 um deep
 (y = 1,764.04 um to 1,769.04 um). These are the block's only supply pins.
 
-.. list-table:: Supply taps of run 14, unchanged from run 12
+.. list-table:: Supply taps of run 15, unchanged from run 12
    :header-rows: 1
    :widths: 12 22 33 33
 
@@ -247,7 +248,7 @@ specification's limits apply at 1.25 times the peak power.
    * - 91.96 mW, sign-off's power with the SRAM access power added
      - 76.6
      - 95.8
-     - run 14
+     - run 15
 
 Spread evenly over five taps, a rail's current is a fifth of these figures.
 How it divides between the taps was not measured.
@@ -273,7 +274,7 @@ every tap held at the ideal supply, which leaves you the rest.
    * - Drop inside the block at the peak workload (91.96 mW), taps ideal
      - 1.13% (13.6 mV)
      - 1.21% (14.5 mV)
-     - run 14
+     - run 15
    * - Limit at peak power
      - 1.6% (19.2 mV)
      - 1.6% (19.2 mV)
@@ -281,11 +282,11 @@ every tap held at the ideal supply, which leaves you the rest.
    * - Left for the chip's grid up to the taps, at peak power
      - 0.47% (5.6 mV)
      - 0.39% (4.7 mV)
-     - run 14
+     - run 15
    * - Left for the chip's grid up to the taps, at 1.25 times peak power
      - 0.59% (7.0 mV)
      - 0.49% (5.9 mV)
-     - run 14
+     - run 15
 
 Your share is the drop to the worst tap of each rail, counted with the
 block's current and with whatever else your grid carries through the same
@@ -297,8 +298,8 @@ The power is sign-off's for the peak workload of the testbench, at the typical
 corner. Sign-off's power counts an SRAM access under the Liberty condition of
 the port's enables as if those pins switched independently, while the SRAM
 wrappers tie them together. Its own count therefore holds about half the SRAM
-access power (16.67 of 35.24 mW in run 14), as the record "Peak-workload IR
-and current density" shows. Run 14 adds the missing 18.55 mW to the SRAMs
+access power (16.67 of 35.24 mW in run 15), as the record "Peak-workload IR
+and current density" shows. Runs 14 and 15 add the missing 18.55 mW to the SRAMs
 through the ``power.macro_mw`` setting, and its drop was computed at the sum,
 91.96 mW. The SRAM share rests on the typical Liberty alone and is an
 estimate. Note also that the drop inside the SRAMs is not part of the block's
@@ -313,7 +314,7 @@ every register. The port budgets of the specification count from the mean
 clock arrival at the block's registers, and the constraints reference every
 port delay to that mean. Only the skew of the port register from the mean is
 charged to the port, and the registers on port paths lie within 0.404 ns of
-the mean (run 14, slow corner).
+the mean (run 15, slow corner).
 
 Your clock tree must therefore reach the block's clock pin ahead of your own
 registers by the block's mean insertion delay, so that the block's registers
@@ -322,7 +323,7 @@ tree tool the mean in the table as the insertion delay of the block's clock
 pin. A difference between your registers' clock and the block's mean counts
 against your side of the port budgets.
 
-.. list-table:: Clock insertion delay from the pin, run 14
+.. list-table:: Clock insertion delay from the pin, run 15
    :header-rows: 1
    :widths: 16 9 8 8 8 8 9 20 14
 
@@ -341,7 +342,7 @@ against your side of the port budgets.
      - 2.356
      - 2.657
      - 3.192
-     - 0.835
+     - 0.836
      - 0.238 to 0.302
      - 0.224
    * - ``clk_core``
@@ -350,7 +351,7 @@ against your side of the port budgets.
      - 1.502
      - 1.686
      - 2.105
-     - 0.603
+     - 0.604
      - 0.134 to 0.191
      - 0.206
    * - ``clk_core``
@@ -444,7 +445,7 @@ The Liberty views carry the block's own insertion on the clock pins as
 they leave out the input driver. Your timing with those views checks the
 ports. The table above is for building your tree.
 
-.. list-table:: Clock tree paths in the Liberty views of run 14
+.. list-table:: Clock tree paths in the Liberty views of run 15
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -455,7 +456,7 @@ ports. The table above is for building your tree.
      - Fast (ns)
    * - ``clk_core``
      - min, max
-     - 1.725, 2.859
+     - 1.725, 2.860
      - 1.135, 1.933
      - 0.808, 1.394
    * - ``clk_ring``
@@ -509,7 +510,7 @@ holds flops of one clock domain only and never ends on the first stage of a
 synchronizer. Each chain begins at a buffer at its ``scan_in`` pin and ends
 at a buffer at its ``scan_out`` pin.
 
-.. list-table:: Scan chains of run 14
+.. list-table:: Scan chains of run 15
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -528,7 +529,7 @@ at a buffer at its ``scan_out`` pin.
 
 The chains hold all 11,263 flops, so a full load takes 721 shift cycles, or
 14.4 us at the 20 ns shift period. The scan check shifted a pattern through
-all 16 chains of the final netlist and read back every flop (run 14).
+all 16 chains of the final netlist and read back every flop (run 15).
 
 To shift, set ``test_mode`` and ``scan_en`` high, hold both resets high
 (inactive, since in test mode they act on the flops directly) and run both
@@ -537,18 +538,18 @@ gate, so every gated clock runs while it is high. The chains never cross
 between the clocks, so the two clocks need no phase relation in shift.
 
 ``scan_en`` drives 11,463 pins (the scan enables of the flops and the test
-enables of the 200 clock gates). The scan stitch of run 14 built a buffer
+enables of the 200 clock gates). The scan stitch of run 15 built a buffer
 tree for each clock domain under its port buffer, four levels deep for
 ``clk_core`` and three for ``clk_ring``. The specification gives every port
 8 ns of the 20 ns shift period, which leaves the tree 20 - 8 - 0.25 =
 11.75 ns inside the block. Run 12's constraints held ``scan_en`` at 1 in
 ``shift``, so its sign-off did not time it. From run 13 ``shift`` leaves it
-free, and run 14 is the first run whose sign-off timed its paths to every
+free, and run 14 was the first run whose sign-off timed its paths to every
 enable against both clocks, together with the capture paths at 20 ns. The
 slack in the table is sign-off's. The insertion delay comes from
 ``make scan-enable`` on the same database and extraction.
 
-.. list-table:: ``scan_en`` timing in ``shift``, run 14
+.. list-table:: ``scan_en`` timing in ``shift``, run 15
    :header-rows: 1
    :widths: 40 30 30
 
@@ -556,11 +557,11 @@ slack in the table is sign-off's. The insertion delay comes from
      - Slow
      - Fast
    * - Worst setup slack
-     - +5.732 ns
+     - +5.731 ns
      - +9.450 ns
    * - Worst hold slack
      - +1.206 ns
-     - +0.467 ns
+     - +0.468 ns
    * - Insertion delay from the pin to the enables (earliest, latest)
      - 1.399 ns, 4.022 ns
      - 0.686 ns, 1.616 ns
@@ -612,11 +613,11 @@ longest group sets the run time.
    * - Whole test, ``ing_ready`` low from the command to the end
      -
      - 10,278 (85.6 us)
-     - netlist simulation, run 14
+     - netlist simulation, run 15
    * - ``BIST_DONE`` read on the ring after the start command
      -
      - 10,601
-     - netlist simulation, run 14
+     - netlist simulation, run 15
    * - Specified bound
      -
      - 40,000
@@ -687,7 +688,7 @@ nearest that mean, and propagates the clocks. It bounds the crossings between
 the two clocks and the reset paths with maximum delays, each with its reason
 as a comment. Each SDC was read back in a fresh OpenROAD session with the
 views alone (``make views-check``): every command matched its objects and no
-endpoint was left unconstrained (run 14). Use the SDC of a mode with the
+endpoint was left unconstrained (run 15). Use the SDC of a mode with the
 netlist and SPEF to time the block alone, or to time across it flat.
 
 The Liberty models are the functional view. They have no arcs for
@@ -700,9 +701,9 @@ timer drops their clock-tree delay.
 The models leave out the block's 5% on-chip variation and the slew that the
 input driver puts on ``clk_core``, so they are optimistic against the block's
 own timing. ``make views-arcs`` compares them with the block on sign-off's
-extraction, at the worst pin of each port (run 14).
+extraction, at the worst pin of each port (run 15).
 
-.. list-table:: Model against block, slow corner, run 14 (ns)
+.. list-table:: Model against block, slow corner, run 15 (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -758,7 +759,7 @@ Known limits
    * - The Liberty models leave out the block's 5% on-chip variation and the
        ``clk_core`` driver slew (see Views and modes).
      - up to 0.31 ns early on clock to output at slow
-     - run 14
+     - run 15
    * - The kit ships the SRAMs' fast model at -55 C only, so the fast corner
        pairs it with the standard cells at -40 C.
      -
@@ -767,29 +768,26 @@ Known limits
        and hold buffers carry the rest of the SRAM input hold. Hold inside the
        block was signed off with 0.05 ns hold uncertainty and 5% OCV. If your
        clock needs a larger hold uncertainty, time the block flat with it.
-     - Lead -0.158 to 0.596 ns at slow and -0.060 to 0.295 ns at fast.
+     - Lead -0.154 to 0.595 ns at slow and -0.059 to 0.295 ns at fast.
        Worst hold +0.050 ns at fast.
-     - run 14
+     - run 15
    * - DRC at sign-off ran the kit's main decks only. The extra rules were not
        run on the final layout, because two of their decks had not finished
        after two hours on run 10. Your chip-level DRC with the extra rules is
        the first to cover them on this layout.
      - 0 markers with the main decks
-     - run 14
+     - run 15
    * - Sign-off's antenna check reads the SRAMs as their LEFs and leaves out
        the metal inside their pins. The project's own stricter probe of the
-       kit's antenna deck, which is not a sign-off check, covers that gap. On
-       run 14's final database the probe failed. Sixteen SRAM inputs and four
-       cell inputs are over the kit's ratio of 200, although sign-off's check
-       passed, and the views are made from that database. The flow's antenna
-       round now puts a diode on each of those nets, and on run 14's build it
-       left no gate over the ratio, but views from a database with that round
-       are not yet handed off. The abstract LEF
-       carries no antenna figures for its pins, so check the nets that you
-       connect to the block on the merged GDS.
-     - 40 gate markers in the probe, at ratios of 200.2 to 219.0 against 200.
-       0 nets over the ratio in sign-off's check.
-     - run 14
+       kit's antenna deck, which is not a sign-off check, covers that gap.
+       The flow runs it on the third ECO round's GDS and puts a diode on each
+       net that it finds over the ratio (19 in run 15), then runs it again on
+       the final GDS. The abstract LEF carries no antenna figures for its
+       pins, so check the nets that you connect to the block on the merged
+       GDS.
+     - 0 gate markers in the probe of the final GDS against the kit's ratio
+       of 200. 0 nets over the ratio in sign-off's check.
+     - run 15
    * - The power and the static drop rest on the peak workload at the typical
        corner, with the SRAMs as abstracts in the grid. Sign-off's own count
        holds about half the SRAM access power, and the rest is added as an
@@ -797,22 +795,22 @@ Known limits
        clock-pin slew was judged at the typical corner only.
      - 91.96 mW, of which 18.55 mW is the added estimate. Clock-pin slew at
        most 102.1 ps.
-     - run 14
+     - run 15
    * - The scan check and the memory BIST check simulate the final netlist
        with the kit's behavioural SRAM model and cell models without delays.
        They prove the chains and the BIST connections, not timing. No ATPG was
        run, and the testbench does not exercise scan or ``test_mode``.
      - 11,263 of 11,263 flops shifted and 11 of 11 SRAMs passed. Fault
        coverage not measured.
-     - run 14
+     - run 15
    * - ``scan_en`` is timed at sign-off in ``shift`` only, with the capture
        paths at 20 ns. In run 12 it was held by case analysis and not
        timed.
-     - setup +5.732 ns and hold +1.206 ns at slow, hold +0.467 ns at fast
-     - run 14
+     - setup +5.731 ns and hold +1.206 ns at slow, hold +0.468 ns at fast
+     - run 15
    * - The share of the supply current at each tap was not measured.
      - not measured
      -
    * - The SDCs were read back at the slow corner only.
      -
-     - run 14
+     - run 15

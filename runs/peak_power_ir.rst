@@ -10,7 +10,7 @@ newer run can replace one table at a time. Figures marked as estimates rest on
 the typical-only SRAM Liberty or the SRAM abstract, or come from scaling. The
 bench measured the following activity in the window.
 
-.. list-table:: Activity in the workload window (run 14, bench ``test=workload``)
+.. list-table:: Activity in the workload window (run 15, bench ``test=workload``)
    :header-rows: 1
    :widths: 60 40
 
@@ -33,14 +33,14 @@ Power
 -----
 
 Sign-off's power check gives the following split. It reports no other
-group, and the pad group is empty because the block has no pads. Run 14's
-sign-off adds the ``power.macro_mw`` settings of the section "SRAM access
-power" to the macro group and to the total only, so its internal, switching
+group, and the pad group is empty because the block has no pads. Run 15's
+sign-off, as run 14's, adds the ``power.macro_mw`` settings of the section
+"SRAM access power" to the macro group and to the total only, so its internal, switching
 and leakage groups still sum to its own count of 73.41 mW. The added
 18.55 mW is SRAM internal power, which would raise the internal group to
 76.50 mW.
 
-.. list-table:: Power at the peak workload (run 14)
+.. list-table:: Power at the peak workload (run 15)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -90,7 +90,8 @@ the conditions with the tied pins as one signal gives 35.21 mW of SRAM
 internal power instead of 16.65 mW, in run 12 and again in run 14. On run
 12's activity the independent evaluation reproduced sign-off's figure for
 every instance to within 0.01 uW, which confirms the cause. Run 12's IR and
-current-density results left the missing 18.57 mW out. Run 14's include the
+current-density results left the missing 18.57 mW out. Those of runs 14 and
+15 include the
 18.55 mW that ``power.macro_mw`` adds.
 
 SRAM access power
@@ -103,7 +104,7 @@ internal power of the port clock at the typical corner (typ_1p20V_25C). That
 is the corner of sign-off's power check and of the nominal supply. The slow
 model (1.08 V) gives 17% to 19% less energy, which would understate the peak.
 
-.. list-table:: SRAM accesses at the peak workload (run 14, typical corner, estimate)
+.. list-table:: SRAM accesses at the peak workload (run 15, typical corner, estimate)
    :header-rows: 1
    :widths: 22 10 22 16 16 14
 
@@ -257,8 +258,9 @@ and drained during it. A steady 0.5 words a cycle would add about 1.4 mW,
 which no run has measured.
 
 ``scripts/power_sram_access.py`` computes this table and the settings below
-from a sign-off folder. The table is from its run on run 14's sign-off
-folder, whose rates and energies round to the same figures as run 12's. You
+from a sign-off folder. The table is from its run on run 15's sign-off
+folder, whose rates and energies round to the same figures as those of runs
+12 and 14. You
 can rerun it on a newer run with::
 
    scripts/power_sram_access.py build/signoff/lathe_rcu
@@ -277,11 +279,11 @@ expected-data macros.
    macro_mw.RM_IHPSG13_2P_512x16_c2_bm_bist = 0.99
    macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 0.01
 
-These values add 18.55 mW, and run 14's sign-off with them reports 91.96 mW
+These values add 18.55 mW, and run 15's sign-off with them reports 91.96 mW
 at the peak workload. They must be recomputed when the workload or the
 netlist changes. On a run that already has them, compare the script's SRAM
 total with that run's ``macro_power_mw`` rather than taking its proposed
-values. On run 14 the script gives 35.24 mW against a ``macro_power_mw`` of
+values. On run 15 the script gives 35.24 mW against a ``macro_power_mw`` of
 35.22 mW, and it proposes the same values to two decimals. If OpenSTA later
 evaluates the tied enables as one signal, the values must be removed.
 
@@ -294,7 +296,7 @@ each rail is a standard-cell pin on the Metal1 rails at the south edge, under
 the lanes and farthest from the taps. Sign-off's node voltages cover only
 instance pins, so the table gives no worst node on the upper layers.
 
-.. list-table:: Worst static drop (run 14, at 91.96 mW)
+.. list-table:: Worst static drop (run 15, at 91.96 mW)
    :header-rows: 1
    :widths: 16 28 40 16
 
@@ -314,19 +316,19 @@ instance pins, so the table gives no worst node on the upper layers.
 The places are the pins that sign-off's IR check names (a clock buffer of
 ``lane[11]`` on ``VDD`` and one of ``lane[4]`` on ``VSS``). Neighbouring pins
 on the same rails read the same voltage. Both rails are within 1.6%. Run 12's
-drop scaled to the corrected power gave 15.4 mV and 16.4 mV, more than run 14
-measured, although the two runs do not share a database. The added SRAM
+drop scaled to the corrected power gave 15.4 mV and 16.4 mV, more than runs
+14 and 15 measured, although the two runs do not share a database. The added SRAM
 current is drawn in the north half close to the taps, while the worst nodes
 are 1,700 um south of them.
 
 .. figure:: lathe_rcu_ir_vdd.png
 
-   Static drop on the Metal1 rails of ``VDD`` (run 14, at 91.96 mW, worst
+   Static drop on the Metal1 rails of ``VDD`` (run 15, at 91.96 mW, worst
    13.57 mV)
 
 .. figure:: lathe_rcu_ir_vss.png
 
-   Static rise on the Metal1 rails of ``VSS`` (run 14, at 91.96 mW, worst
+   Static rise on the Metal1 rails of ``VSS`` (run 15, at 91.96 mW, worst
    14.52 mV)
 
 Current density
@@ -336,11 +338,11 @@ The specification (section "Current density") requires the grid and via
 current at 1.25 times the peak-workload power to stay under 70% of the DC
 limits of the technology LEF at 125 C. The LEF gives one average DC limit a
 layer, and that limit is taken as the 125 C one. The figures come from
-``make check-current-density`` on run 14's IR currents at 91.96 mW, which
+``make check-current-density`` on run 15's IR currents at 91.96 mW, which
 already applies the 1.25. The grid has no Metal2 to Metal4 wires outside its
 via stacks, and it does not use TopVia2 or TopMetal2.
 
-.. list-table:: Worst segment of each layer at 1.25 times peak current (run 14)
+.. list-table:: Worst segment of each layer at 1.25 times peak current (run 15)
    :header-rows: 1
    :widths: 14 14 12 14 46
 
@@ -385,8 +387,8 @@ Every layer stays under 70%. The worst Metal1, via and TopVia1 segments are
 at the south edge under the third ``VSS`` trunk, where the Metal1 rails of
 the standard cells meet the via stack, about 600 um south of the nearest
 SRAM. Run 12 expected its Metal1 share of 53.8% to hold, since standard-cell
-power barely changed, but run 14's worst Metal1 segment reads 62.2% on a
-different rail. Its cause was not analysed.
+power barely changed, but the worst Metal1 segment of runs 14 and 15 reads
+62.2% on a different rail. Its cause was not analysed.
 
 The layers that feed the SRAMs (Via4, Metal5, TopVia1 and TopMetal1) carry
 currents that rest on the SRAM abstract and on the ``power.macro_mw`` share,
@@ -425,10 +427,11 @@ The following figures rest on simplified SRAM views.
 Not covered
 -----------
 
-Run 14 is the first sign-off run with the ``power.macro_mw`` settings, so
-its IR and current-density figures include the corrected SRAM power. Its
-record check did not compare ``power_mw`` with the record, because the run
-wrote its figures to ``signoff.csv`` instead. The added power of each macro
+Runs 14 and 15 are the sign-off runs with the ``power.macro_mw`` settings,
+so their IR and current-density figures include the corrected SRAM power.
+Run 15 wrote its figures to ``signoff.csv``, and the record check of the
+release run on the same build compared ``power_mw`` with them and passed
+(``release_1_0.rst``). The added power of each macro
 is the mean of its instances, the drop inside the SRAMs is not covered, and
 sign-off's power and IR checks ran at the typical corner only. Dynamic drop
 was not analysed.

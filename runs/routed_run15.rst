@@ -181,6 +181,17 @@ run 14, with the same table and result. Both runs were pinned at 12 threads
 on this machine; the cause of the difference was not looked into. The
 antenna round added 25 minutes, most of it the strict probe.
 
+Views
+-----
+
+``make views``, ``views-check``, ``views-check-fault``, ``views-arcs``,
+``views-lef-check`` and ``clock-insertion`` ran on run 15's build and passed.
+The three mode SDCs read back on the views alone with no message and no
+unconstrained endpoint, the five damaged copies were each caught, the
+abstract LEF is the same file as run 14's, and the models' port arcs and the
+clock insertion moved by at most 1 ps from run 14's (``doc/integration.rst``
+gives them). The release run on this build is in ``release_1_0.rst``.
+
 What was not checked
 --------------------
 

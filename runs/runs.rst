@@ -424,5 +424,7 @@ Records
   antenna probe's miss and the antenna round that followed.
 - ``routed_run15.rst``: run 15, the sign-off run, with the antenna round in
   the flow.
+- ``release_1_0.rst``: release 1.0, the release run on run 15's build and
+  the scan and memory BIST results of the released netlist.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.

@@ -26,6 +26,14 @@ gate over the kit's ratio after the antenna round). `signoff/pending` is
 empty and has been removed. The figures below are run 15's; the record is
 `runs/routed_run15.rst`.
 
+**Release 1.0 is commit cbf7d3f**, whose flow, constraints, RTL and sign-off
+configuration are those of c54dd6d that run 15 built. On run 15's build at
+that commit, `make signoff SIGNOFF_ARGS=--release` passed (SIGNOFF PASS, 30
+checks, the record check 26 of 26, and every own check). The hand-off views
+come from `make views` on the same build, and their read-back, model and LEF
+checks passed. The release record, with the scan and memory BIST results of
+the released netlist, is `runs/release_1_0.rst`.
+
 ## Targets
 
 | Target (the specification's) | Measured | Run |
