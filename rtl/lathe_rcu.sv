@@ -127,6 +127,7 @@ module lathe_rcu #(
   logic [31:0]  pattern_count;
 
   logic [15:0]       lane_fail;
+  logic [15:0]       lane_arriving;
   logic [15:0]       lane_nonempty;
   logic [15:0]       lane_multiple;
   logic [15:0][57:0] lane_head;
@@ -559,6 +560,7 @@ module lathe_rcu #(
       .pattern_number (result_pattern),
       .pop            (grant[s]),
       .fail           (lane_fail[s]),
+      .arriving       (lane_arriving[s]),
       .nonempty       (lane_nonempty[s]),
       .multiple       (lane_multiple[s]),
       .head           (lane_head[s]),
@@ -583,6 +585,7 @@ module lathe_rcu #(
     .rst_n             (rst_core_sync_n),
     .clear             (traffic_clear),
     .scan_en           (scan_en),
+    .arriving          (lane_arriving),
     .nonempty          (lane_nonempty),
     .multiple          (lane_multiple),
     .heads             (lane_head),

@@ -6,6 +6,7 @@ module rcu_fail_arbiter (
   input  logic              clear,
   input  logic              scan_en,
 
+  input  logic [15:0]       arriving,
   input  logic [15:0]       nonempty,
   input  logic [15:0]       multiple,
   input  logic [15:0][57:0] heads,
@@ -32,13 +33,14 @@ module rcu_fail_arbiter (
   endfunction
 
   // Requests
-  // A queue granted in this cycle loses the entry being taken, so it asks
-  // again only if it holds a second one.
+  // A queue asks for the next cycle whenever it will still hold an entry then.
+  // The entry arriving in this cycle counts, so that a lone site is served
+  // at one entry a cycle and a queue of two never fills while the log has room.
   logic [15:0] request;
   logic [10:0] granted_pointer;
   logic        log_full;
 
-  assign request  = (grant & multiple) | (~grant & nonempty);
+  assign request  = (grant & multiple) | (~grant & nonempty) | arriving;
   assign log_full = granted_pointer - taken_pointer == 11'd1024;
 
   // Round robin from the site after the last one served

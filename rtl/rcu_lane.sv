@@ -19,6 +19,7 @@ module rcu_lane #(
 
   input  logic        pop,
   output logic        fail,
+  output logic        arriving,
   output logic        nonempty,
   output logic        multiple,
   output logic [57:0] head,
@@ -126,6 +127,7 @@ module rcu_lane #(
   assign arrival    = {pattern_number, shift_index, fail_vector};
   assign full       = count == (INDEX_WIDTH + 1)'(QUEUE_DEPTH);
   assign push       = fail && !full;
+  assign arriving   = push;
   assign count_next = count + (INDEX_WIDTH + 1)'(push) - (INDEX_WIDTH + 1)'(pop);
 
   // Route the arrival and refill the head

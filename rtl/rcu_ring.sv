@@ -347,12 +347,15 @@ module rcu_ring (
   assign core_in_reset = !rst_core_sync_n;
 
   // Synchronize ring handshake signals
+  // The core's half of the configuration handshake has no reset. A core reset
+  // must neither copy a transfer a second time nor lose one in flight, and
+  // both halves settle by themselves while the ring holds its request low.
   logic config_req_synced;
   logic status_ack_synced;
 
   rcu_sync u_config_req_sync (
     .clk      (clk_core),
-    .rst_n    (rst_core_sync_n),
+    .rst_n    (1'b1),
     .data_in  (config_req),
     .data_out (config_req_synced)
   );
@@ -369,7 +372,7 @@ module rcu_ring (
   logic config_copy;
   logic config_clk;
 
-  assign config_copy = config_req_synced && !config_ack;
+  assign config_copy = config_req_synced && !config_ack && !core_in_reset;
 
   rcu_clock_gate u_config_gate (
     .clk         (clk_core),
@@ -390,29 +393,31 @@ module rcu_ring (
     end
   end
 
-  // Acknowledge and pulse BIST_START.
-  // The first copy after a core reset never starts BIST, because it may repeat
-  // a command that the reset has already cancelled.
+  // Acknowledge the copy
+  always_ff @(posedge clk_core) begin
+    if (config_copy) begin
+      config_ack <= 1'b1;
+    end else if (!config_req_synced) begin
+      config_ack <= 1'b0;
+    end
+  end
+
+  // Mark the copy and pulse BIST_START
+  // Each transfer is copied exactly once, so every copy may start BIST,
+  // including the first one after a core reset.
   logic config_update;
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
-      config_ack     <= 1'b0;
       cfg_loaded     <= 1'b0;
       config_update  <= 1'b0;
       cfg_bist_start <= 1'b0;
     end else begin
       if (config_copy) begin
-        config_ack <= 1'b1;
-      end else if (!config_req_synced) begin
-        config_ack <= 1'b0;
-      end
-
-      if (config_copy) begin
         cfg_loaded <= 1'b1;
       end
 
-      config_update  <= config_copy && cfg_loaded;
+      config_update  <= config_copy;
       cfg_bist_start <= config_update && config_bist_start;
     end
   end
