@@ -96,6 +96,7 @@ SIGNOFF_CI = $(CURDIR)/build/signoff/ci
 test:
 	signoff run signoff/lathe_rcu.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_CI)
 	$(MAKE) --no-print-directory check-four-state
+	$(MAKE) --no-print-directory check-queue-depth
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory early EARLY_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) --no-print-directory check-floorplan-fault FLOORPLAN_ODB=$(RESULTS)/3_3_place_gp.odb

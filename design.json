@@ -31,7 +31,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=mixed +delay=1", "+test=mixed +delay=16", "+test=seeds", "+test=bist",
-                 "+test=core_reset", "+test=ring_reset", "+test=backpressure"]
+                 "+test=core_reset", "+test=ring_reset", "+test=backpressure",
+                 "+test=lone_site", "+test=bist_after_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "model/rcu_model_pkg.sv",

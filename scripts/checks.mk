@@ -5,10 +5,13 @@ BIST_NETLIST ?= build/lathe_rcu/results/1_2_yosys.v
 SCAN_NETLIST ?= build/signoff/lathe_rcu/layout/final.v
 SIGNOFF_RUN ?= build/signoff/lathe_rcu
 
-.PHONY: check-four-state check-scan check-bist-netlist check-current-density check-own-faults
+.PHONY: check-four-state check-queue-depth check-scan check-bist-netlist check-current-density check-own-faults
 
 check-four-state:
 	scripts/sim_four_state.sh
+
+check-queue-depth:
+	scripts/sim_queue_depth.sh
 
 check-scan:
 	scripts/sim_scan.sh $(SCAN_NETLIST)

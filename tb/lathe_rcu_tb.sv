@@ -11,6 +11,7 @@ module lathe_rcu_tb;
   localparam int FAIL_SITES = 4;
   localparam int FAIL_PLAN = 5;   // sites in plan_sites fail
   localparam int FAIL_DUAL = 6;   // old and new settings told apart
+  localparam int FAIL_INVERT = 7; // sites in sites_of return the complement
 
   localparam int ERROR_LIMIT = 20;
   localparam int BIST_DETECT_CYCLES = 1000;
@@ -20,6 +21,7 @@ module lathe_rcu_tb;
   localparam int STEADY_LAG_RING_PERIODS = 2;
   localparam int STEADY_SPACING_RING_PERIODS = 16;
   localparam int BIST_READY_CYCLES = 3;
+  localparam real BIST_RESET_HOLD_NS = 2000.0;
   localparam real RING_PERIOD_NS = 50.0;
   localparam logic [31:0] STATUS_AT_REST = 32'h0000_0042;
 
@@ -202,6 +204,8 @@ module lathe_rcu_tb;
   int           strict_order_checked = 0;
   logic         recording_order = 1'b0;
   logic [63:0]  recorded_entries[$];
+  int           recorded_cycles[$];
+  int           flag_cycle_of[logic [63:0]];
 
   // Workload power window activity
   logic         window_on = 1'b0;
@@ -257,6 +261,7 @@ module lathe_rcu_tb;
   real          lag_deadline_ns = 0.0;
   real          lag_high_edge_ns = -1.0;
   string        lag_case = "";
+  string        lag_origin = "";
   int           lags_checked = 0;
 
   function automatic logic [31:0] random_word();
@@ -353,14 +358,15 @@ module lathe_rcu_tb;
         FAIL_RANDOM: if ($urandom_range(99, 0) < rate_of[pattern.number]) flip = random_nonzero16();
         FAIL_LAST: if (shift == pattern.length - 1 && sites_of[pattern.number][site]) flip = random_nonzero16();
         FAIL_SITES: if (sites_of[pattern.number][site]) flip = 16'($urandom());
+        FAIL_INVERT: if (sites_of[pattern.number][site]) flip = 16'hFFFF;
         FAIL_PLAN: if (plan_sites.exists({pattern.number, 32'(shift)}) && plan_sites[{pattern.number, 32'(shift)}][site])
           flip = random_nonzero16();
         default: flip = 16'h0000;
       endcase
 
-      // Drive unknown values on masked channels, except in the all-fail workload
+      // Drive unknown values on masked channels, except where every channel must fail
       word = expected ^ flip;
-      if (policy != FAIL_ALL) begin
+      if (policy != FAIL_ALL && policy != FAIL_INVERT) begin
         word = (word & ~mask) | (16'($urandom()) & mask);
       end
       responses = place_site(responses, site, word);
@@ -618,6 +624,7 @@ module lathe_rcu_tb;
     logic last;
     logic [255:0] vectors;
     logic [255:0] vectors_new;
+    logic [63:0] entry;
     int shift_index;
     pattern = flag_pattern.pop_front();
     last = flag_last.pop_front();
@@ -635,7 +642,11 @@ module lathe_rcu_tb;
     end
     for (int site = 0; site < SITES; site++) begin
       if (vectors[16 * site +: 16] != 16'h0000) begin
-        expected_entries[site].push_back(log_entry(pattern.number, site, shift_index, vectors[16 * site +: 16]));
+        entry = log_entry(pattern.number, site, shift_index, vectors[16 * site +: 16]);
+        expected_entries[site].push_back(entry);
+        if (recording_order) begin
+          flag_cycle_of[entry] = cycle;
+        end
       end
     end
     if (last) begin
@@ -724,6 +735,7 @@ module lathe_rcu_tb;
     end
     if (recording_order) begin
       recorded_entries.push_back(entry);
+      recorded_cycles.push_back(cycle);
     end
     last_site_served = site;
   endfunction
@@ -842,15 +854,15 @@ module lathe_rcu_tb;
     lag_armed = 1'b0;
     lags_checked++;
     if (ing_ready !== 1'b0) begin
-      fail($sformatf("ing_ready still high at the last clk_core edge within the %s bound of %0.1f ns (%0.1f ns after the BIST_START update edge)",
-                     lag_case, lag_deadline_ns - lag_update_ns, edge_ns - lag_update_ns));
+      fail($sformatf("ing_ready still high at the last clk_core edge within the %s bound of %0.1f ns (%0.1f ns after %s)",
+                     lag_case, lag_deadline_ns - lag_update_ns, edge_ns - lag_update_ns, lag_origin));
     end else if (lag_high_edge_ns < 0.0) begin
-      note($sformatf("ing_ready low since the BIST_START update edge, and low at the %s bound of %0.1f ns",
-                     lag_case, lag_deadline_ns - lag_update_ns));
+      note($sformatf("ing_ready low since %s, and low at the %s bound of %0.1f ns", lag_origin, lag_case,
+                     lag_deadline_ns - lag_update_ns));
     end else begin
       lag_ns = lag_high_edge_ns + core_period_ns - lag_update_ns;
-      note($sformatf("ing_ready fell %0.1f ns (%0.2f clk_ring periods) after the BIST_START update edge, %s bound %0.1f ns",
-                     lag_ns, lag_ns / RING_PERIOD_NS, lag_case, lag_deadline_ns - lag_update_ns));
+      note($sformatf("ing_ready fell %0.1f ns (%0.2f clk_ring periods) after %s, %s bound %0.1f ns",
+                     lag_ns, lag_ns / RING_PERIOD_NS, lag_origin, lag_case, lag_deadline_ns - lag_update_ns));
     end
   endfunction
 
@@ -1410,14 +1422,16 @@ module lathe_rcu_tb;
   endtask
 
   // Memory BIST against traffic
-  task automatic commit_bist();
+  task automatic commit_bist(logic check_lag = 1'b1);
     bist_ran = 1'b0;
     bist_ready_fall_cycle = -1;
     bist_requested = 1'b1;
     ring_commit();
     bist_update_cycle = ring_update_cycle;
     note($sformatf("BIST_START written, update edge in cycle %0d", bist_update_cycle));
-    arm_command_lag();
+    if (check_lag) begin
+      arm_command_lag();
+    end
   endtask
 
   // Pick the lag bound.
@@ -1435,8 +1449,14 @@ module lathe_rcu_tb;
       lag_case = "pending transfer";
       periods = CONFIG_LAG_RING_PERIODS;
     end
-    lag_update_ns = update_ns;
-    lag_deadline_ns = update_ns + periods * RING_PERIOD_NS + BIST_READY_CYCLES * core_period_ns;
+    arm_lag(update_ns, periods, "the BIST_START update edge");
+  endfunction
+
+  // Expect ing_ready low within a number of ring periods and three clk_core cycles of an origin
+  function automatic void arm_lag(real origin_ns, int periods, string origin);
+    lag_origin = origin;
+    lag_update_ns = origin_ns;
+    lag_deadline_ns = origin_ns + periods * RING_PERIOD_NS + BIST_READY_CYCLES * core_period_ns;
     lag_high_edge_ns = -1.0;
     lag_armed = 1'b1;
   endfunction
@@ -2263,6 +2283,353 @@ module lathe_rcu_tb;
     wait_config_lag();
   endtask
 
+  // One site enabled against the fail-log arbiter's rate. The arbiter moves an entry in every cycle
+  // in which a queue holds one and the log has room, and an entry joins its queue at the edge that
+  // drives its flag (Lathe-RCU interface, "Fail capture, fail log and egress"). A lone site failing
+  // on consecutive shifts then finds at most one entry in its queue, the one that leaves at the same
+  // edge, so no depth from 2 to 6 may drop an entry, and egress must take one a cycle.
+  task automatic run_lone_site();
+    int sites[3];
+    int delays[3];
+    sites = '{0, 7, 15};
+    delays = '{4, 16, 1};
+    foreach (sites[index]) begin
+      lone_site_trial(sites[index], delays[index]);
+    end
+    end_run();
+  endtask
+
+  task automatic lone_site_trial(int site, int delay);
+    logic [15:0] enable;
+    logic [31:0] number;
+    int bursts[$];
+    int starts[$];
+    int length;
+    int base;
+
+    enable = 16'h0001 << site;
+    phase($sformatf("site %0d alone at D = %0d", site, delay));
+    configure(make_settings(1, 1, enable, delay));
+    ingress_gap_percent = 0;
+    egress_ready_percent = 100;
+    queue_seed_frame(0, random_seed());
+    queue_seed_frame(1, random_seed());
+    wait_until_beats_sent(1000);
+    expect_register(REG_LOG_LEVEL, 32'h0, 32'hFFFF_FFFF, "LOG_LEVEL before the trial");
+
+    // Fail every shift of a full-length pattern
+    base = start_recording(site);
+    void'(queue_pattern(MAX_SHIFTS, 0, FAIL_INVERT, 0, 0, enable));
+    wait_traffic_done(5000);
+    check_lone_entries(site, base, "complemented pattern");
+
+    // Fail bursts of 1 to 16 shifts between 1 to 12 quiet shifts
+    bursts = '{1, 2, 3, 4, 5, 6, 7, 8, 3, 4, 5, 6, 7, 8, 12, 16};
+    bursts.shuffle();
+    length = 0;
+    foreach (bursts[index]) begin
+      length += $urandom_range(12, 1);
+      starts.push_back(length);
+      length += bursts[index];
+    end
+    base = start_recording(site);
+    number = queue_pattern(length + 4, 1, FAIL_PLAN, 0, 0);
+    foreach (bursts[index]) begin
+      for (int shift = starts[index]; shift < starts[index] + bursts[index]; shift++) begin
+        plan_sites[{number, 32'(shift)}] = enable;
+      end
+    end
+    note($sformatf("%0d bursts in a pattern of %0d shifts", bursts.size(), length + 4));
+    wait_traffic_done(5000);
+    check_lone_entries(site, base, "bursts");
+
+    expect_register(REG_DROP_COUNT + 7'(site), 32'h0, 32'hFFFF_FFFF, $sformatf("DROP_COUNT of site %0d", site));
+  endtask
+
+  function automatic int start_recording(int site);
+    recorded_entries.delete();
+    recorded_cycles.delete();
+    flag_cycle_of.delete();
+    recording_order = 1'b1;
+    return expected_entries[site].size();
+  endfunction
+
+  // Compare the entries seen at egress with every failing shift, then the egress rate
+  function automatic void check_lone_entries(int site, int base, string name);
+    logic [63:0] expected;
+    logic [63:0] seen;
+    int count;
+    int matched;
+    int streak;
+    int longest;
+    int gaps;
+
+    recording_order = 1'b0;
+    count = expected_entries[site].size() - base;
+    if (count == 0) begin
+      fail($sformatf("%s: no failing shift of site %0d", name, site));
+      return;
+    end
+
+    // Check each entry in shift order
+    matched = 0;
+    while (matched < count && matched < recorded_entries.size()
+           && recorded_entries[matched] === expected_entries[site][base + matched]) begin
+      matched++;
+    end
+    if (matched < count) begin
+      expected = expected_entries[site][base + matched];
+      if (matched < recorded_entries.size()) begin
+        seen = recorded_entries[matched];
+        fail($sformatf("%s: egress entry %0d of site %0d is pattern %h site %0d shift %0d vector %h, expected shift %0d vector %h (%0d of %0d failing shifts sent in order)",
+                       name, matched, site, seen[63:32], seen[29:26], seen[25:16], seen[15:0], expected[25:16], expected[15:0],
+                       matched, count));
+      end else begin
+        fail($sformatf("%s: %0d of %0d failing shifts of site %0d reached egress, the first missing is pattern %h shift %0d",
+                       name, matched, count, site, expected[63:32], expected[25:16]));
+      end
+    end else if (recorded_entries.size() > count) begin
+      fail($sformatf("%s: %0d entries at egress for %0d failing shifts of site %0d", name, recorded_entries.size(), count,
+                     site));
+    end
+
+    // Require one entry a cycle wherever the flags came one a cycle
+    streak = 1;
+    longest = 1;
+    gaps = 0;
+    for (int index = 1; index < recorded_entries.size(); index++) begin
+      if (!flag_cycle_of.exists(recorded_entries[index]) || !flag_cycle_of.exists(recorded_entries[index - 1])
+          || flag_cycle_of[recorded_entries[index]] != flag_cycle_of[recorded_entries[index - 1]] + 1) begin
+        streak = 1;
+      end else if (recorded_cycles[index] == recorded_cycles[index - 1] + 1) begin
+        streak++;
+        longest = streak > longest ? streak : longest;
+      end else begin
+        streak = 1;
+        gaps++;
+        if (gaps == 1) begin
+          fail($sformatf("%s: egress took shift %0d of site %0d %0d cycles after shift %0d, though their flags came in consecutive cycles and egr_ready stayed high",
+                         name, recorded_entries[index][25:16], site, recorded_cycles[index] - recorded_cycles[index - 1],
+                         recorded_entries[index - 1][25:16]));
+        end
+      end
+    end
+    note($sformatf("%s: %0d of %0d entries in shift order, %0d gaps at egress, longest run of %0d entries in consecutive cycles, first entry %0d cycles after its flag",
+                   name, matched, count, gaps, longest, matched > 0 ? recorded_cycles[0] - flag_cycle_of[recorded_entries[0]] : -1));
+  endfunction
+
+  // Memory BIST requested across a core reset
+  real  release_edge_ns = -1.0;
+  logic ready_watch = 1'b0;
+  logic ready_watch_high = 1'b0;
+  string ready_watch_name = "";
+
+  // Flag any fall of ing_ready once it is back high, since only a new BIST start can cause one
+  always @(negedge clk_core) begin
+    if (ready_watch && !core_in_reset && !finished) begin
+      if (ing_ready === 1'b1) begin
+        ready_watch_high = 1'b1;
+      end else if (ready_watch_high) begin
+        fail($sformatf("%s: ing_ready fell again, so a memory BIST started a second time", ready_watch_name));
+        ready_watch = 1'b0;
+      end
+    end
+  end
+
+  function automatic void watch_ready(string name);
+    ready_watch_name = name;
+    ready_watch_high = 1'b0;
+    ready_watch = 1'b1;
+  endfunction
+
+  // Release the reset after a number of clk_core cycles and note the release of its synchronizer
+  task automatic release_core(int cycles);
+    repeat (cycles - 1) @(posedge clk_core);
+    core_reset_release();
+    repeat (2) @(posedge clk_core);
+    release_edge_ns = $realtime;
+  endtask
+
+  task automatic run_bist_after_reset();
+    // Sweep the update edge, with the whole BIST at the first and last edge
+    for (int held = 1; held >= 0; held--) begin
+      for (int edge_index = 1; edge_index <= 8; edge_index++) begin
+        bist_reset_point(edge_index, held == 1, edge_index == 1 || edge_index == 8);
+      end
+    end
+
+    // Reset a start that the core has already taken
+    bist_taken_point(0, 0, 3);
+    bist_taken_point(1, 0, 1);
+    bist_taken_point(3, 0, 2);
+    bist_taken_point(0, 4, 3);
+    bist_taken_point(0, 6, int'(BIST_RESET_HOLD_NS / core_period_ns));
+    bist_taken_point(0, 8, 4);
+
+    // Play traffic after the resets
+    phase("traffic after the resets");
+    configure(make_settings(1, 0, 16'hFFFF, 5));
+    queue_seed_frame(0, random_seed());
+    void'(queue_pattern(64, 0, FAIL_RANDOM, 4, 0));
+    end_run();
+  endtask
+
+  // Give the BIST_START update edge at the given clk_ring edge after rst_core_n falls. The reset is
+  // either held for 2 us or released after one to four clk_core cycles, ahead of the update edge.
+  // Either way the start must take effect within eight ring periods of the later of the update edge
+  // and the release. Points that do not run the whole BIST see it start in STATUS and cut it short
+  // with a second reset, to keep the run short.
+  task automatic bist_reset_point(int edge_index, logic held, logic complete);
+    string name;
+    int hold_cycles;
+    real fall_ns;
+    logic [31:0] status;
+
+    // Hold one cycle of reset at the first edge, so that the release comes before it
+    hold_cycles = edge_index == 1 ? 1 : 1 + (edge_index - 1) % 4;
+    name = held ? $sformatf("update edge %0d after the fall, reset held", edge_index)
+                : $sformatf("update edge %0d after the fall, reset of %0d cycles", edge_index, hold_cycles);
+    phase(name);
+
+    // Shift the command in and hold back its update edge
+    ring_load(ring_command(1'b1, REG_CONTROL, control_word(ring_settings, 1'b1)));
+    ring_idle();
+
+    // Assert the reset in the high phase of clk_ring
+    @(posedge clk_ring);
+    core_reset_assert();
+    fall_ns = $realtime;
+    release_edge_ns = -1.0;
+    if (!held) begin
+      fork
+        release_core(hold_cycles);
+      join_none
+    end
+
+    // Update at the chosen edge
+    repeat (edge_index - 1) ring_idle();
+    commit_bist(1'b0);
+    note($sformatf("update edge %0.1f ns after rst_core_n fell", update_ns - fall_ns));
+    if (held) begin
+      #(fall_ns + BIST_RESET_HOLD_NS - $realtime);
+      release_core(1);
+    end
+    wait (release_edge_ns >= 0.0);
+    if (!held && update_ns <= release_edge_ns) begin
+      fail($sformatf("%s: update edge %0.1f ns before the reset's release, expected after it", name,
+                     release_edge_ns - update_ns));
+    end
+    if (held) begin
+      arm_lag(release_edge_ns, CONFIG_LAG_RING_PERIODS, "the core reset's release");
+      lag_case = "held reset";
+    end else begin
+      arm_lag(update_ns > release_edge_ns ? update_ns : release_edge_ns, CONFIG_LAG_RING_PERIODS,
+              "the BIST_START update edge");
+      lag_case = "pending transfer";
+    end
+    wait (!lag_armed);
+    if (ing_ready !== 1'b0) begin
+      bist_requested = 1'b0;
+      return;
+    end
+
+    if (complete) begin
+      wait_bist_end(name);
+      watch_ready(name);
+      settle_bist(name);
+      if (!bist_ran) begin
+        fail($sformatf("%s: memory BIST did not run", name));
+      end
+      expect_register(REG_STATUS, status_word(0, 1, 0, 1, 1, 0, 1), 32'h7F, "STATUS well after the BIST");
+      ready_watch = 1'b0;
+    end else begin
+      // Cut the run short once STATUS shows it
+      ring_read(REG_STATUS, status);
+      if (!status[STATUS_BIST_BUSY] || status[STATUS_BIST_REFUSED]) begin
+        fail($sformatf("%s: STATUS reads %h with ing_ready low after the start, expected BIST_BUSY set and BIST_REFUSED clear",
+                       name, status));
+      end else begin
+        note($sformatf("%s: STATUS %h, BIST running", name, status));
+      end
+      bist_requested = 1'b0;
+      core_reset(3);
+      check_no_bist(name);
+    end
+  endtask
+
+  // Wait for the end of a BIST that has started
+  task automatic wait_bist_end(string name);
+    int start;
+    start = cycle;
+    while (!(bist_ran && ing_ready === 1'b1)) begin
+      @(negedge clk_core);
+      if (!bist_ran && ing_ready === 1'b1) begin
+        fail($sformatf("%s: ing_ready high again after %0d cycles, with no memory BIST run", name, cycle - start));
+        return;
+      end
+      if (cycle - start > BIST_LIMIT_CYCLES + 4000) begin
+        fail($sformatf("%s: memory BIST not over after %0d cycles", name, cycle - start));
+        return;
+      end
+    end
+  endtask
+
+  // After a reset, ing_ready must come back and stay high, and STATUS must show no BIST
+  task automatic check_no_bist(string name);
+    repeat (2) @(posedge clk_core);
+    watch_ready(name);
+    repeat (2) wait_config_lag();
+    if (ing_ready !== 1'b1) begin
+      fail($sformatf("%s: ing_ready low %0d clk_ring periods after the reset's release, as if a memory BIST ran again",
+                     name, 2 * (CONFIG_LAG_RING_PERIODS + 2)));
+    end
+    expect_register(REG_STATUS, STATUS_AT_REST, 32'h7F, "STATUS after the reset");
+    ready_watch = 1'b0;
+  endtask
+
+  // Write BIST_START, wait until the core takes it, and reset the core a number of clk_core cycles
+  // after ing_ready falls or a number of ring periods after the update edge. The start must not
+  // run again after the release.
+  task automatic bist_taken_point(int cycles_after_fall, int periods_after_update, int hold_cycles);
+    string name;
+    int start;
+    real fall_ns;
+    if (periods_after_update > 0) begin
+      name = $sformatf("reset %0d clk_ring periods after a start taken", periods_after_update);
+    end else begin
+      name = $sformatf("reset %0d cycles after a start taken", cycles_after_fall);
+    end
+    phase(name);
+
+    // Wait for the start
+    request_bist(ring_settings);
+    start = cycle;
+    while (ing_ready !== 1'b0) begin
+      @(negedge clk_core);
+      if (cycle - start > CONFIG_LAG_RING_PERIODS * 6 + BIST_READY_CYCLES) begin
+        fail($sformatf("%s: ing_ready still high %0d cycles after the BIST_START update edge", name, cycle - start));
+        bist_requested = 1'b0;
+        return;
+      end
+    end
+
+    // Reset at the chosen point
+    if (periods_after_update > 0) begin
+      if (update_ns + periods_after_update * RING_PERIOD_NS > $realtime) begin
+        #(update_ns + periods_after_update * RING_PERIOD_NS - $realtime);
+      end
+    end else begin
+      repeat (cycles_after_fall) @(posedge clk_core);
+    end
+    bist_requested = 1'b0;
+    core_reset_assert();
+    fall_ns = $realtime;
+    repeat (hold_cycles - 1) @(posedge clk_core);
+    core_reset_release();
+    note($sformatf("%s: reset for %0d cycles from %0.1f ns after the update edge", name, hold_cycles, fall_ns - update_ns));
+    check_no_bist(name);
+  endtask
+
   initial begin
     int delay;
     real limit_us;
@@ -2284,6 +2651,7 @@ module lathe_rcu_tb;
       "bist": limit_us = 3000.0;
       "backpressure": limit_us = 1500.0;
       "ring_reset": limit_us = 1500.0;
+      "bist_after_reset": limit_us = 2000.0;
       default: limit_us = 600.0;
     endcase
     fork
@@ -2304,6 +2672,8 @@ module lathe_rcu_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "backpressure": run_backpressure();
+      "lone_site": run_lone_site();
+      "bist_after_reset": run_bist_after_reset();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();

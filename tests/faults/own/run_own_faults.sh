@@ -43,6 +43,16 @@ else
   miss four_state "the patch does not apply to rtl/"
 fi
 
+# Fail-log arbiter request without the arriving entry
+mkdir -p "$out/queue_depth"
+cp -r rtl "$out/queue_depth/rtl"
+if (cd "$out/queue_depth" && patch -s -p1 --no-backup-if-mismatch) <"$faults/arbiter_request.patch"; then
+  OUT=$out/queue_depth/sim expect_failure queue_depth "of site [0-9]+ is pattern .* expected shift|failing shifts of site [0-9]+ reached egress" \
+    scripts/sim_queue_depth.sh "$out/queue_depth/rtl"
+else
+  miss queue_depth "the patch does not apply to rtl/"
+fi
+
 # Stuck read bit in one macro
 mkdir -p "$out/bist"
 if python3 "$faults/tie_macro_bit.py" "$bist_netlist" "$out/bist/netlist.v" u_log1h B_DOUT 7; then
