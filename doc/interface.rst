@@ -228,20 +228,24 @@ seed frame clears the seed's valid bit. Word 1 sets it when the previous seed
 beat was word 0 of the same index; any other word 1 is written and leaves the
 seed invalid. A core reset clears every valid bit.
 
-When a header is accepted, the seed that it names and that seed's valid bit
-are copied into the header's queue entry. A pattern therefore uses the seed
+When a header enters the header queue, the seed that it names and that
+seed's valid bit are copied into its entry. A pattern therefore uses the seed
 written by the last complete seed frame ahead of its header, whatever is
 written afterwards. A header that names an invalid seed is counted in
-``INVALID_SEED_COUNT``, and its pattern is played with every bit masked.
+``INVALID_SEED_COUNT``, and its pattern is played with every bit masked. A
+header is counted in ``INVALID_SEED_COUNT``, and a discarded beat in
+``FRAME_ERROR_COUNT``, when ingress decodes it, which for a beat that waits in
+ingress is once the header ahead of it has entered the queue.
 
 Throughput
 ~~~~~~~~~~
 
 The sequencer holds up to four headers whose patterns have not yet started
-(their seed reload not begun). The pattern buffer holds 2,048 shifts (1,024
-words of two shifts), and a pattern starts on a word boundary. A data beat is
-written only when the word that it replaces has been read by both the
-stimulus and the compare stream.
+(their seed reload not begun). Ingress itself holds up to two more beats,
+which wait there for a queue entry or a free buffer word. The pattern buffer
+holds 2,048 shifts (1,024 words of two shifts), and a pattern starts on a
+word boundary. A data beat is written only when the word that it replaces has
+been read by both the stimulus and the compare stream.
 
 When ``RUN`` is set and the controller offers beats without gaps, a pattern
 of N shifts takes at most N + 8 cycles: eight cycles of seed reload with
@@ -260,15 +264,17 @@ arrives while the queue holds ``FAIL_QUEUE_DEPTH`` entries is dropped, even if
 the arbiter takes an entry from that queue in the same cycle, and the site's
 ``DROP_COUNT`` advances (saturating at 65,535).
 
-The fail-log arbiter moves at most one entry per cycle from the queues into
-the fail log, by round robin over the non-empty queues, starting at site 0
-after a reset and continuing after the last site served. It stops while the
-log holds 1,024 entries. Entries of one site reach the log in the order of
-their shifts. The order between sites follows the round robin.
+An entry joins its site's queue at the edge that drives its flag. The
+fail-log arbiter moves one entry in every cycle in which a queue holds an
+entry and the log has room, by round robin over the non-empty queues,
+starting at site 0 after a reset and continuing after the last site served.
+It stops while the log holds 1,024 entries. Entries of one site reach the
+log in the order of their shifts. The order between sites follows the round
+robin.
 
 Egress sends the log in order, one entry per cycle while ``egr_ready`` is
 high. No entry is lost: every failing shift of an enabled site is either
-sent or counted in ``DROP_COUNT``.
+sent or counted in ``DROP_COUNT``, until that count saturates.
 
 .. list-table:: Fail-log entry (``egr_data``)
    :header-rows: 1
@@ -355,7 +361,7 @@ registers are ignored.
      - ``INVALID_SEED_COUNT``
      - ro
      - 0
-     - ``[15:0]`` headers accepted with an invalid seed, saturating
+     - ``[15:0]`` headers queued with an invalid seed, saturating
    * - 0x13
      - ``FRAME_ERROR_COUNT``
      - ro
@@ -377,10 +383,16 @@ registers are ignored.
      - 0
      - ``[15:0]`` entries of site s dropped at a full queue, saturating
 
+Bits that no field names read as 0.
+
 The status registers are a copy of the core's state that the ring refreshes
 continuously. ``IDLE`` is set when no header is queued or playing, the
 pattern buffer, the compare pipeline, every fail-capture queue and the fail
-log are empty, and ingress and egress hold no beat.
+log are empty, and ingress and egress hold no beat. ``BIST_BUSY`` is set
+while the March test runs, from its start after the idle test to its end,
+and never for a refused start. ``CONFIG_LOADED`` is set once the core holds
+its first copy of the ring registers after a core reset, and only a core
+reset clears it.
 
 Configuration reaches the core through a handshake that carries one transfer
 at a time. When a write's update edge comes at least 16 ``clk_ring`` periods
@@ -405,6 +417,14 @@ those values for all of its shifts. With ``RUN`` clear, the pattern in
 progress finishes and no new one starts. Two ``BIST_START`` writes less than
 eight ``clk_ring`` periods apart can give one start command.
 
+A core reset loses no write whose update edge comes after ``rst_core_n``
+falls, ``BIST_START`` included, and every transfer reaches the core once. A
+``BIST_START`` whose update edge comes less than eight ``clk_ring`` periods
+before ``rst_core_n`` falls can also run after the release. A start that the
+core has taken before the reset (``ing_ready`` low) never runs again. A ring
+reset can cancel a write whose update edge came less than eight ``clk_ring``
+periods before ``rst_ring_n`` fell. The reset values follow in any case.
+
 Memory BIST
 -----------
 
@@ -418,7 +438,10 @@ ingress resumes, with the traffic intact. If it is idle, the BIST runs, with
 within 40,000 ``clk_core`` cycles with ``BIST_DONE``, ``BIST_PASS`` and
 ``BIST_FAIL`` set. It then clears the core as a core reset does (traffic,
 queues, log, seeds and counters), keeping the BIST results and the
-configuration copy. The next accepted start clears the results.
+configuration copy. A ``BIST_START`` that arrives while a start is being
+tested or a BIST runs is ignored. An accepted start clears ``BIST_DONE``,
+``BIST_PASS``, ``BIST_FAIL`` and ``BIST_REFUSED``. A refused start sets
+``BIST_REFUSED`` and leaves the others as they were.
 
 Resets
 ------
@@ -439,11 +462,13 @@ Resets
        low. After the release the core fetches a fresh copy of the ring
        registers, and behaves as with ``RUN`` clear until it has it.
    * - ``rst_ring_n`` alone
-     - Returns the ring chain and ring registers to their reset values and
-       sends those values to the core. ``RUN`` is then clear, so the
+     - Returns the ring chain to 0 and the ring registers to their reset
+       values, and sends those values to the core. ``RUN`` is then clear, so the
        sequencer stops at the next pattern boundary. The core's traffic is
        otherwise untouched. The ring takes its first shift, capture or
        update at the third ``clk_ring`` edge after ``rst_ring_n`` rises.
+       With ``test_mode`` high the ring acts from the first ``clk_ring`` edge
+       after ``rst_ring_n`` rises.
 
 Each reset is asserted asynchronously and released through two flip-flops of
 its own clock. The first ``clk_core`` edge at which ``ing_ready`` is high
@@ -464,7 +489,8 @@ Where requests meet
        read in the cycle that writes it. A word is rewritten only after both
        streams have read it. Ingress holds ``ing_ready`` low until then.
    * - Seed, written by a seed frame while a header naming it is queued
-     - The header's copy of the seed was made at its acceptance. A seed beat
+     - The header's copy of the seed was made when the header entered the
+       header queue. A seed beat
        that arrives while that copy is being made waits (``ing_ready`` low),
        then writes. The queued pattern keeps the old seed.
    * - Fail-capture queue, written by its lane and read by the arbiter in

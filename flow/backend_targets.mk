@@ -172,7 +172,7 @@ signoff: $(ECO_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	wait $$probe || status=1; \
 	cat $(ANTENNA_OUT).log; \
-	$(CHECKS_MAKE) --no-print-directory -k -f scripts/checks.mk check-four-state check-scan check-bist-netlist check-current-density \
+	$(CHECKS_MAKE) --no-print-directory -k -f scripts/checks.mk check-four-state check-queue-depth check-scan check-bist-netlist check-current-density \
 	  check-own-faults SCAN_NETLIST=$(SIGNOFF_OUT)/layout/final.v BIST_NETLIST=$(SIGNOFF_OUT)/layout/final.v \
 	  SIGNOFF_RUN=$(SIGNOFF_OUT) || status=1; \
 	$(CHECKS_MAKE) --no-print-directory scan-enable sram-clock || status=1; \
