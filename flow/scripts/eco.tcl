@@ -76,10 +76,26 @@ proc net_checks {net corner} {
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {$::env(ECO_ELECTRICAL_MARGIN) / 100.0}]
 set screen [expr {1e-12 * $::env(ECO_ELECTRICAL_SCREEN)}]
+# The SRAM clock nets that cts_post.tcl hangs off the tree are clock nets that no tree repair
+# judges, so they are read here too. In run 16 the buffer of u_log1l stood 640 um from the macro,
+# and its clock pins reached 0.643 ns of slew against their limit of 0.595 ns.
+proc drives_macro {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
 set candidates 0
 set flagged {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+  if {[$net isSpecial] || [llength [$net getBTerms]]} continue
+  if {[$net getSigType] eq "CLOCK"} {
+    if {![drives_macro $net]} continue
+  } elseif {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -256,7 +272,9 @@ if {$hold_worst < 0 || $setup_worst < 0 || [llength $flagged]} {
       set bx [expr {($x0 + $sx / [llength $distant]) / 2}]
       set by [expr {($y0 + $sy / [llength $distant]) / 2}]
     }
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $distant \
+    # Split an SRAM clock with the cell of the SRAM clock buffers
+    set split_cell [expr {[$net getSigType] eq "CLOCK" ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    insert_buffer -buffer_cell $split_cell -load_pins $distant \
       -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
       -buffer_name eco_split_$split -net_name eco_split_net_$split
     puts "ECO electrical: [$net getName], [llength $distant] far loads behind eco_split_$split, [llength $near] near loads left"
