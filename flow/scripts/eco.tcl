@@ -303,7 +303,9 @@ if {$hold_worst < 0 || $setup_worst < 0 || [llength $flagged]} {
 
   # Buffer the long nets that a single-drive cell drives on paths near the setup limit. In run 10 an
   # sg13g2_a221oi_1 drove 154 fF of routed wire at 3 ns of slew on the arbiter's entry multiplexer,
-  # and repair_timing's own buffering failed there (RSZ-0075).
+  # and repair_timing's own buffering failed there (RSZ-0075). Double-drive cells count from twice
+  # the load: in runs 16 and 17 an sg13g2_nand2_2 on the egr_ready path drove 238 fF at 0.76 ns of
+  # slew, the kit has no stronger nand2, and repair_timing's buffering failed there too.
   set weak_buffered 0
   set weak_upsized 0
   foreach net [$block getNets] {
@@ -320,12 +322,12 @@ if {$hold_worst < 0 || $setup_worst < 0 || [llength $flagged]} {
     if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} continue
     set inst [$driver getInst]
     set master_name [[$inst getMaster] getName]
-    if {![regexp {^sg13g2_.*_1$} $master_name] || [string match sg13g2_dlygate* $master_name]} continue
+    if {![regexp {^sg13g2_.*_([12])$} $master_name -> drive] || [string match sg13g2_dlygate* $master_name]} continue
     set driver_name "[$inst getName]/[[$driver getMTerm] getName]"
     set sta_net [get_nets -of_objects [get_pins $driver_name]]
-    if {[$sta_net capacitance [sta::find_scene slow] max] < 1e-12 * $::env(ECO_WEAK_DRIVER_CAP)} continue
+    if {[$sta_net capacitance [sta::find_scene slow] max] < 1e-12 * $::env(ECO_WEAK_DRIVER_CAP) * $drive} continue
     if {[get_property [get_pins $driver_name] slack_max] > $::env(ECO_WEAK_DRIVER_SLACK)} continue
-    if {$master_name eq "sg13g2_buf_1"} {
+    if {$master_name in {sg13g2_buf_1 sg13g2_buf_2}} {
       $inst swapMaster $strong_buffer
       incr weak_upsized
       continue
@@ -337,7 +339,7 @@ if {$hold_worst < 0 || $setup_worst < 0 || [llength $flagged]} {
       -buffer_name eco_drive_$weak_buffered -net_name eco_drive_net_$weak_buffered
     incr weak_buffered
   }
-  puts "ECO: $weak_buffered long nets behind single-drive cells buffered and $weak_upsized sg13g2_buf_1 upsized, to sg13g2_buf_4"
+  puts "ECO: $weak_buffered long nets behind single- and double-drive cells buffered and $weak_upsized sg13g2_buf_1 and buf_2 upsized, to sg13g2_buf_4"
   if {$hold_worst < 0} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
