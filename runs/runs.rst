@@ -347,7 +347,45 @@ parasitics.
      - 0
      - 0 router markers; DRC and LVS clean; SIGNOFF PASS; no gate over the
        ratio in the strict deck; every own check passed
-
+   * - 16
+     - one ``make signoff`` from a clean clone at 69f893d, the RTL with the
+       arbiter request and handshake mended, the flow of run 15
+     - global route
+     - -0.541
+     - -4.701
+     - +0.102 slow, -0.168 fast
+     - 0
+     - n/a
+   * - 16
+     - as above; three ECO rounds, 9 diodes in the antenna round
+     - antenna round, sign-off
+     - -0.095
+     - -0.156
+     - met (+0.048 worst, at fast)
+     - 0
+     - 0 router markers; DRC and LVS clean; SIGNOFF FAIL (setup at an
+       ``egr_ready`` path, slew at ``u_log1l``'s clock pins); no gate over
+       the ratio in the strict deck
+   * - 17
+     - one ``make signoff`` from a clean clone at 3eb63b8, moved to 8729903
+       (SRAM clock nets in the ECO rounds' electrical screen) during global
+       routing
+     - ECO round 3, after (flow's extraction)
+     - +0.039
+     - 0.00
+     - +0.165 slow, +0.042 fast
+     - 0
+     - stopped after its third round, where run 16 had gone on to miss
+       setup
+   * - 18
+     - ``make signoff`` at 2848465 (weak double-drive cells buffered in the
+       ECO rounds) on run 17's build up to the routed database
+     - ECO round 2, before (sign-off's parasitics)
+     - +0.342
+     - 0.00
+     - +0.223 slow, +0.046 fast
+     - 0
+     - n/a
 Runs 13 and 14 are one ``make signoff`` each from a clean clone, with no
 manual step. Run 13 was stopped with its machine in its second ECO round,
 and its build was lost with the machine (``routed_run13.rst``). Run 14 took
@@ -355,8 +393,14 @@ and its build was lost with the machine (``routed_run13.rst``). Run 14 took
 probe failed. The antenna round that followed was run on its build, not from
 a clean clone, and passed every check (``routed_run14.rst``).
 Run 15, the first whole run with the antenna round, took 150 minutes to
-SIGNOFF PASS with every own check passing, the strict probe included, and is
-the block's sign-off run (``routed_run15.rst``).
+SIGNOFF PASS with every own check passing, the strict probe included, and
+signed off release 1.0 (``routed_run15.rst``). Runs 16 to 18 lay out the RTL
+of 69f893d (``routed_run18.rst``). Run 16 is one ``make signoff`` from a
+clean clone and ended in SIGNOFF FAIL on a setup path and on the slew of one
+SRAM's clock pins. Run 17, from a clean clone with the SRAM clock fix, was
+stopped after its third ECO round, and run 18 took its build up to the routed
+database and ran the ECO rounds and everything after them with the weak-driver
+fix.
 
 Run 12's figures from the detailed route on are sign-off's, on its own
 extraction, and its ECO figures are those of the whole ``signoff run`` on
@@ -367,10 +411,11 @@ database (``routed_run12.rst``). Its route step took 72 minutes, the ECO
 rounds 75 and 41, the electrical stage 40, the third round 37 and the antenna
 stage 32 and 14 in its two runs, each with 7 or 8 more for the final report
 and GDS. ``lathe_rcu_congestion_run12.png`` is its global-route congestion.
-Its layout and IR pictures were replaced by those of run 15:
+Its layout and IR pictures were replaced by later ones:
 ``lathe_rcu_routed.png`` is run 15's final layout, after its antenna round,
-and ``lathe_rcu_ir_vdd.png`` and ``lathe_rcu_ir_vss.png`` its static drop on
-Metal1. ``signoff.csv`` is generated: ``signoff run --record`` (``make signoff
+and ``lathe_rcu_ir_vdd.png`` and ``lathe_rcu_ir_vss.png`` are run 15's static
+drop on Metal1, which the record "Peak-workload IR and current density"
+(``peak_power_ir.rst``) describes. ``signoff.csv`` is generated: ``signoff run --record`` (``make signoff
 SIGNOFF_ARGS=--record``) wrote it from run 15's whole run on its final
 database, and sign-off's record check holds later runs to it.
 
@@ -426,5 +471,7 @@ Records
   the flow.
 - ``release_1_0.rst``: release 1.0, the release run on run 15's build and
   the scan and memory BIST results of the released netlist.
+- ``routed_run18.rst``: runs 16 to 18, the mended RTL, the SRAM clock slew
+  and the ``egr_ready`` path that run 16 missed, and the two ECO changes.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.

@@ -16,23 +16,21 @@ supply wires hidden): the three SRAM strips in the north half, `u_seed` at
 the west end of the logic band, the lanes under the response pins and all
 529 signal pins on the south edge.
 
-**Sign-off status: signed off by run 15.** Run 15 was one
-`make signoff SIGNOFF_ARGS=--record` from a clean clone at commit c54dd6d,
-with `build/` a link to an empty folder and no manual step. In 150 minutes
-it gave SIGNOFF PASS, and every own check passed: the scan shift through all
-16 chains, the memory BIST of the 11 macros, the four-state simulation, the
-current density, the four damaged inputs and the strict antenna probe (no
-gate over the kit's ratio after the antenna round). `signoff/pending` is
-empty and has been removed. The figures below are run 15's; the record is
-`runs/routed_run15.rst`.
+**Sign-off status: the mended RTL is not signed off yet.** Run 18 is one
+`make signoff SIGNOFF_ARGS=--record` at commit 2848465 on a copy of run 17's
+build up to the routed database. Run 17 had built those stages from a clean
+clone of the same RTL, flow and constraints, and run 18 runs every stage from
+the first ECO round on. At this version it had reached its antenna round
+with +0.327 ns of setup and +0.045 ns of hold slack on sign-off's extraction
+of its second ECO round, and had not yet reached sign-off. A one-go run of the whole flow from a
+clean clone at 2848465 has not been made yet. The targets table below still gives run 15's figures, of release 1.0's
+layout, and the record of runs 16 to 18 is `runs/routed_run18.rst`.
 
-**Release 1.0 is commit cbf7d3f**, whose flow, constraints, RTL and sign-off
-configuration are those of c54dd6d that run 15 built. On run 15's build at
-that commit, `make signoff SIGNOFF_ARGS=--release` passed (SIGNOFF PASS, 30
-checks, the record check 26 of 26, and every own check). The hand-off views
-come from `make views` on the same build, and their read-back, model and LEF
-checks passed. The release record, with the scan and memory BIST results of
-the released netlist, is `runs/release_1_0.rst`.
+**Release 1.0 (commit cbf7d3f) is the current release.** It has the two
+defects that commit 69f893d mends (see RTL freeze), so its fail log can lose
+entries at a queue depth below 6, and a `BIST_START` written just after
+`rst_core_n` falls can be lost. No release has yet been made from the mended
+RTL. Release 1.0's record is `runs/release_1_0.rst`.
 
 ## Targets
 
@@ -55,10 +53,12 @@ Figures from the bench are those of the whole `signoff run` in run 15's
 ## Verification
 
 The testbench (`tb/lathe_rcu_tb.sv`) checks the RTL against the reference
-model in eight runs: the peak workload, mixed pattern lengths at D = 1 and
+model in ten runs: the peak workload, mixed pattern lengths at D = 1 and
 D = 16, the seed rules, memory BIST in mid-traffic and when idle, each reset
-alone in mid-traffic, and back-pressure. All eight pass, with 100% of lines
-and 99.3% of branches covered. Of sign-off's 30 drawn mutants 29 were
+alone in mid-traffic, back-pressure, a lone failing site with the log empty
+(`test=lone_site`), and `BIST_START` across a core reset
+(`test=bist_after_reset`). All ten pass, with 100% of lines and 99.35% of
+branches covered. Of sign-off's 30 drawn mutants 29 were
 caught, and 20 of 20 in control logic. One survived, and it is equivalent in
 RTL simulation:
 
@@ -86,10 +86,28 @@ requires. The workload run also reports its activity in the power window as
 figures (ingress beats, stimulus words, fail-log writes and egress beats a
 cycle, and the share of compared bits that fail).
 
+`test=lone_site` enables one site at a time (0, 7 and 15) and makes it fail
+on all 1,024 shifts of a pattern and then in bursts of 1 to 16 shifts. Every
+failing shift must reach egress in shift order, entries whose flags came in
+consecutive cycles must leave in consecutive cycles, and `DROP_COUNT` must
+stay at 0. `make check-queue-depth` (`scripts/sim_queue_depth.sh`) runs the
+same test with `FAIL_QUEUE_DEPTH` set to 2 in a copy of the RTL, since the
+bench cannot set a parameter. `test=bist_after_reset` gives the update edge
+of a `BIST_START` write at each of the first eight `clk_ring` edges after
+`rst_core_n` falls, with the reset held for 2 us or released before the
+update edge. At each point `ing_ready` must fall within its bound and the
+BIST must start. At four of the points the whole BIST must end with
+`BIST_DONE` and `BIST_PASS`, and at the other twelve a second core reset
+cuts it short to save simulation time. No start may run twice, also when
+the core is reset just after it took the start.
+
 The bench does not check the saturation of `INVALID_SEED_COUNT` and
 `FRAME_ERROR_COUNT` at 65,535, the lag of the ring handshake for any write but
 `BIST_START` (whose bound it checks at `ing_ready`), the eight-period bound of
-a write that finds a transfer pending, or scan and `test_mode`. Its workload
+a write that finds a transfer pending other than a `BIST_START` across a core
+reset, or scan and `test_mode`. `test=bist_after_reset` keeps one phase
+between the two clocks, and the delay from a flag to its egress entry is not
+stated, so it is not checked. Its workload
 run fills the pattern buffer before the power window, so ingress takes 0.395
 beats a cycle in the window rather than the 0.5 of a stream that never
 stalls. Verilator is a two-state simulator, so the bench's unknown-value
@@ -97,30 +115,41 @@ checks cannot fire there; `scripts/sim_four_state.sh` covers that in Icarus.
 
 ## RTL freeze
 
-The RTL is frozen at the sources of commit db08ddb, which are unchanged in
-this version. The routed runs called for no further RTL change: run 12's
-misses before its ECO were single-drive gates and registers on long routed
-wires and SRAM data inputs short of hold, which buffers and delay cells mend
-without a change of the logic, and after its third ECO round the block passed
-sign-off, as it did after the antenna stage (`runs/routed_run12.rst`). At 50%
-utilization the frozen netlist gives this outline, which `FROZEN_DIE` in
-`flow/config.mk` now holds fixed:
+The outline was fixed at RTL freeze from the netlist of commit db08ddb at 50%
+utilization, and `FROZEN_DIE` in `flow/config.mk` holds it:
 
 | | Width (um) | Height (um) | Area (mm2) |
 |---|---|---|---|
 | Die | 2,830.56 | 1,769.04 | 5.007 |
 | Core | 2,799.84 | 1,738.80 | 4.868 |
 
-The cells count 956,827 um2 (all 11,263 flops as scan flops) and the macros
-1,478,431 um2, which is 50.02% of the core. A later RTL change needs a reason
-from a report, a review or a failing test.
+The RTL changed once after the freeze, in commit 69f893d, to mend two
+defects of release 1.0 against "Lathe-RCU interface", each shown by a bench
+run that fails on release 1.0's RTL:
+
+- A queue of depth 2 whose site failed alone lost every third entry while
+  the log was empty (`test=lone_site` at depth 2). A new entry was requested
+  only a cycle after it was written, and a queue granted in a cycle asked
+  again only if it held a second entry. Each lane now gives the arbiter the
+  entry that arrives in the cycle as a request.
+- A `BIST_START` whose update edge came within two `clk_ring` edges after
+  `rst_core_n` fell never ran (`test=bist_after_reset`), because it rode in
+  the core's first copy after the reset, which ignored `BIST_START`. The
+  core's half of the configuration handshake no longer takes the core reset,
+  so every transfer is copied exactly once and every copy can start BIST.
+
+With the change the cells count 956,084 um2 (all 11,263 flops as scan flops)
+and the macros 1,478,431 um2, which is 50.01% of the same core. Runs 16 and
+17 laid the mended RTL out from synthesis in that outline
+(`runs/routed_run17.rst`).
 
 ## Test command
 
     make test
 
 This runs sign-off's source checks (`lock`, `design`, `bench`, `coverage`,
-`mutants`), the four-state simulation of the RTL, the flow from synthesis
+`mutants`), the four-state simulation of the RTL, the bench's `lone_site`
+run at a queue depth of 2, the flow from synthesis
 through global placement with its constraint and floorplan checks, the early
 sign-off run on the placed database, and the floorplan check against damaged
 copies. CI calls it from `.ci/run`.
@@ -131,7 +160,7 @@ copies. CI calls it from `.ci/run`.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; top `lathe_rcu` |
 | `model/` | reference model (a SystemVerilog package) and the proof that the mask generator's polynomial is primitive |
-| `tb/` | self-checking top-level testbench, eight runs |
+| `tb/` | self-checking top-level testbench, ten runs |
 | `doc/` | specification, interface, design review |
 | `flow/` | ORFS configuration, constraints by mode, and the Tcl hooks for synthesis, floorplan, pins, macros, power grid, placement, scan stitching, clock tree, routing, ECO and views |
 | `signoff/` | sign-off configuration and the locked limits; `signoff/pending` lists the open items while there are any |
@@ -195,4 +224,4 @@ sign-off.
 | `ir-pictures` | `runs/lathe_rcu_ir_vdd.png` and `runs/lathe_rcu_ir_vss.png`, the static drop on Metal1 from the node voltages of the last `make signoff` |
 | `routed-picture` | `runs/lathe_rcu_routed.png`, the final layout without supply wires |
 | `signoff` | the whole `signoff run` on the final database with the strict antenna probe beside it, then the project's own checks and the `scan-enable` and `sram-clock` reports; `SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv` |
-| `check-four-state`, `check-bist-netlist`, `check-scan`, `check-current-density`, `check-own-faults` | the project's own checks |
+| `check-four-state`, `check-queue-depth`, `check-bist-netlist`, `check-scan`, `check-current-density`, `check-own-faults` | the project's own checks |
