@@ -93,9 +93,9 @@ below. The fixed plan is the one described in "Lathe-RCU specification".
        by layer.
      - Congestion of the first global route (``runs/global_route.rst``) and
        the via-stack experiment (``runs/grid_via_stacks.rst``). Sign-off's IR
-       check on run 15's final database: 1.13% on VDD and 1.21% on VSS at
-       peak power, 91.96 mW with the SRAM access power
-       (``runs/routed_run15.rst``).
+       check on run 18's final database: 1.25% on VDD and 1.12% on VSS at
+       peak power, 90.82 mW with the SRAM access power
+       (``runs/routed_run18.rst``).
    * - DR-9
      - Six stages from the injection read address to R3 put the compare read
        two cycles ahead of the stimulus read at D = 1, and a word could be
@@ -123,10 +123,10 @@ below. The fixed plan is the one described in "Lathe-RCU specification".
        channel area.
      - Hold after the clock tree, run 5 (``runs/scan_clock_tree.rst``):
        +0.054 ns at slow and +0.045 ns at fast with placement parasitics.
-       Sign-off's hold check on run 15's final database: +0.138 ns at slow
-       and +0.050 ns at fast. The SRAM clock lead there is -0.15 ns to
-       0.60 ns at slow, not the planned 0.3 ns (``make sram-clock``,
-       ``runs/routed_run15.rst``).
+       Sign-off's hold check on run 18's final database: +0.223 ns at slow
+       and +0.045 ns at fast. The SRAM clock lead there is -0.002 ns to 0.320 ns at fast and 0.127 ns to 0.620 ns at slow,
+       not the planned 0.3 ns (``make sram-clock``,
+       ``runs/routed_run18.rst``).
    * - DR-12
      - The SRAM read path was stated without the setup of the capture
        register. The 6.95 ns derated access, 0.45 ns setup and 0.25 ns

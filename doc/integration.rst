@@ -2,16 +2,19 @@ Lathe-RCU integration
 =====================
 
 Lathe-RCU (``lathe_rcu``) is a flat hard block in IHP SG13G2 that runs at
-120 MHz. It holds 29,398 logic cells, 11,263 scan flops and 11 two-port
+120 MHz. It holds 29,275 logic cells, 11,263 scan flops and 11 two-port
 SRAMs. You place it as one macro from its views and connect its signal pins
 on the south edge and its ten supply taps on the north edge. The ports,
 frame formats and ring registers are given in "Lathe-RCU interface", and the
 budgets behind the constraints in "Lathe-RCU specification".
 
-The figures below come from the final database of run 15, written by its
-antenna round, with sign-off's extraction of that database. Run 15 is the
-block's sign-off run. Each table names
-the run that made its figures.
+The figures below come from the final database of run 18, written by its
+antenna round, with sign-off's extraction of that database, where the table
+names run 18. Run 18 is the block's sign-off run. The tables of the abstract's
+pins and taps, of the clock insertion and of the Liberty models name run 15,
+whose views they come from: ``make views`` and ``make clock-insertion`` have
+not been run on run 18's database. The pins and taps are placed by the same
+floorplan scripts in both runs.
 
 Outline and placement
 ---------------------
@@ -245,10 +248,10 @@ specification's limits apply at 1.25 times the peak power.
      - Peak (mA)
      - 1.25 times (mA)
      - Run
-   * - 91.96 mW, sign-off's power with the SRAM access power added
-     - 76.6
-     - 95.8
-     - run 15
+   * - 90.82 mW, sign-off's power with the SRAM access power added
+     - 75.7
+     - 94.6
+     - run 18
 
 Spread evenly over five taps, a rail's current is a fifth of these figures.
 How it divides between the taps was not measured.
@@ -271,22 +274,22 @@ every tap held at the ideal supply, which leaves you the rest.
      - ``VDD``
      - ``VSS``
      - Run
-   * - Drop inside the block at the peak workload (91.96 mW), taps ideal
-     - 1.13% (13.6 mV)
-     - 1.21% (14.5 mV)
-     - run 15
+   * - Drop inside the block at the peak workload (90.82 mW), taps ideal
+     - 1.25% (15.0 mV)
+     - 1.12% (13.4 mV)
+     - run 18
    * - Limit at peak power
      - 1.6% (19.2 mV)
      - 1.6% (19.2 mV)
      - specification
    * - Left for the chip's grid up to the taps, at peak power
-     - 0.47% (5.6 mV)
-     - 0.39% (4.7 mV)
-     - run 15
+     - 0.35% (4.2 mV)
+     - 0.48% (5.8 mV)
+     - run 18
    * - Left for the chip's grid up to the taps, at 1.25 times peak power
-     - 0.59% (7.0 mV)
-     - 0.49% (5.9 mV)
-     - run 15
+     - 0.44% (5.3 mV)
+     - 0.60% (7.3 mV)
+     - run 18
 
 Your share is the drop to the worst tap of each rail, counted with the
 block's current and with whatever else your grid carries through the same
@@ -299,9 +302,9 @@ corner. Sign-off's power counts an SRAM access under the Liberty condition of
 the port's enables as if those pins switched independently, while the SRAM
 wrappers tie them together. Its own count therefore holds about half the SRAM
 access power (16.67 of 35.24 mW in run 15), as the record "Peak-workload IR
-and current density" shows. Runs 14 and 15 add the missing 18.55 mW to the SRAMs
-through the ``power.macro_mw`` setting, and its drop was computed at the sum,
-91.96 mW. The SRAM share rests on the typical Liberty alone and is an
+and current density" shows. Runs 14 to 18 add the missing 18.55 mW to the SRAMs
+through the ``power.macro_mw`` setting, and the drop was computed at the sum,
+90.82 mW in run 18. The SRAM share rests on the typical Liberty alone and is an
 estimate. Note also that the drop inside the SRAMs is not part of the block's
 figure, because the SRAMs enter the grid analysis as their abstracts.
 
@@ -510,7 +513,7 @@ holds flops of one clock domain only and never ends on the first stage of a
 synchronizer. Each chain begins at a buffer at its ``scan_in`` pin and ends
 at a buffer at its ``scan_out`` pin.
 
-.. list-table:: Scan chains of run 15
+.. list-table:: Scan chains of run 18
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -529,7 +532,7 @@ at a buffer at its ``scan_out`` pin.
 
 The chains hold all 11,263 flops, so a full load takes 721 shift cycles, or
 14.4 us at the 20 ns shift period. The scan check shifted a pattern through
-all 16 chains of the final netlist and read back every flop (run 15).
+all 16 chains of the final netlist and read back every flop (run 18).
 
 To shift, set ``test_mode`` and ``scan_en`` high, hold both resets high
 (inactive, since in test mode they act on the flops directly) and run both
@@ -538,7 +541,7 @@ gate, so every gated clock runs while it is high. The chains never cross
 between the clocks, so the two clocks need no phase relation in shift.
 
 ``scan_en`` drives 11,463 pins (the scan enables of the flops and the test
-enables of the 200 clock gates). The scan stitch of run 15 built a buffer
+enables of the 200 clock gates). The scan stitch of run 18 built a buffer
 tree for each clock domain under its port buffer, four levels deep for
 ``clk_core`` and three for ``clk_ring``. The specification gives every port
 8 ns of the 20 ns shift period, which leaves the tree 20 - 8 - 0.25 =
@@ -546,10 +549,10 @@ tree for each clock domain under its port buffer, four levels deep for
 ``shift``, so its sign-off did not time it. From run 13 ``shift`` leaves it
 free, and run 14 was the first run whose sign-off timed its paths to every
 enable against both clocks, together with the capture paths at 20 ns. The
-slack in the table is sign-off's. The insertion delay comes from
-``make scan-enable`` on the same database and extraction.
+figures in the table come from ``make scan-enable`` on the final database
+with sign-off's extraction.
 
-.. list-table:: ``scan_en`` timing in ``shift``, run 15
+.. list-table:: ``scan_en`` timing in ``shift``, run 18
    :header-rows: 1
    :widths: 40 30 30
 
@@ -557,14 +560,14 @@ slack in the table is sign-off's. The insertion delay comes from
      - Slow
      - Fast
    * - Worst setup slack
-     - +5.731 ns
-     - +9.450 ns
+     - +5.498 ns
+     - +9.356 ns
    * - Worst hold slack
-     - +1.206 ns
-     - +0.468 ns
+     - +1.082 ns
+     - +0.463 ns
    * - Insertion delay from the pin to the enables (earliest, latest)
-     - 1.399 ns, 4.022 ns
-     - 0.686 ns, 1.616 ns
+     - 1.326 ns, 4.646 ns
+     - 0.603 ns, 1.835 ns
 
 Keep ``scan_en`` low and steady in functional use and during memory BIST.
 
@@ -613,11 +616,11 @@ longest group sets the run time.
    * - Whole test, ``ing_ready`` low from the command to the end
      -
      - 10,278 (85.6 us)
-     - netlist simulation, run 15
+     - netlist simulation, run 18
    * - ``BIST_DONE`` read on the ring after the start command
      -
      - 10,601
-     - netlist simulation, run 15
+     - netlist simulation, run 18
    * - Specified bound
      -
      - 40,000
@@ -768,46 +771,46 @@ Known limits
        and hold buffers carry the rest of the SRAM input hold. Hold inside the
        block was signed off with 0.05 ns hold uncertainty and 5% OCV. If your
        clock needs a larger hold uncertainty, time the block flat with it.
-     - Lead -0.154 to 0.595 ns at slow and -0.059 to 0.295 ns at fast.
-       Worst hold +0.050 ns at fast.
-     - run 15
+     - Lead 0.127 to 0.620 ns at slow and -0.002 to 0.320 ns at fast.
+       Worst hold +0.045 ns at fast.
+     - run 18
    * - DRC at sign-off ran the kit's main decks only. The extra rules were not
        run on the final layout, because two of their decks had not finished
        after two hours on run 10. Your chip-level DRC with the extra rules is
        the first to cover them on this layout.
      - 0 markers with the main decks
-     - run 15
+     - run 18
    * - Sign-off's antenna check reads the SRAMs as their LEFs and leaves out
        the metal inside their pins. The project's own stricter probe of the
        kit's antenna deck, which is not a sign-off check, covers that gap.
        The flow runs it on the third ECO round's GDS and puts a diode on each
-       net that it finds over the ratio (19 in run 15), then runs it again on
+       net that it finds over the ratio (9 in run 18), then runs it again on
        the final GDS. The abstract LEF carries no antenna figures for its
        pins, so check the nets that you connect to the block on the merged
        GDS.
      - 0 gate markers in the probe of the final GDS against the kit's ratio
        of 200. 0 nets over the ratio in sign-off's check.
-     - run 15
+     - run 18
    * - The power and the static drop rest on the peak workload at the typical
        corner, with the SRAMs as abstracts in the grid. Sign-off's own count
        holds about half the SRAM access power, and the rest is added as an
        estimate from the typical Liberty, as described under Static drop. The
        clock-pin slew was judged at the typical corner only.
-     - 91.96 mW, of which 18.55 mW is the added estimate. Clock-pin slew at
-       most 102.1 ps.
-     - run 15
+     - 90.82 mW, of which 18.55 mW is the added estimate. Clock-pin slew at
+       most 143.2 ps.
+     - run 18
    * - The scan check and the memory BIST check simulate the final netlist
        with the kit's behavioural SRAM model and cell models without delays.
        They prove the chains and the BIST connections, not timing. No ATPG was
        run, and the testbench does not exercise scan or ``test_mode``.
      - 11,263 of 11,263 flops shifted and 11 of 11 SRAMs passed. Fault
        coverage not measured.
-     - run 15
+     - run 18
    * - ``scan_en`` is timed at sign-off in ``shift`` only, with the capture
        paths at 20 ns. In run 12 it was held by case analysis and not
        timed.
-     - setup +5.731 ns and hold +1.206 ns at slow, hold +0.468 ns at fast
-     - run 15
+     - setup +5.498 ns and hold +1.082 ns at slow, hold +0.463 ns at fast
+     - run 18
    * - The share of the supply current at each tap was not measured.
      - not measured
      -

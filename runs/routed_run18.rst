@@ -110,8 +110,7 @@ copied files were dated after the checkout's, in the order of the stages,
 and make started at the first ECO round. Every stage from there on ran in
 run 18.
 
-At this version run 18 had passed its three ECO rounds and was in the strict
-antenna probe of the third round's GDS::
+The three rounds ran on sign-off's extraction of each database before them::
 
    ECO: 15 long nets behind single- and double-drive cells buffered and 12 sg13g2_buf_1 and buf_2 upsized, to sg13g2_buf_4
    ECO after: slow setup WNS 0.428 ns TNS 0.000 ns, hold WNS 0.152 ns
@@ -121,5 +120,75 @@ antenna probe of the third round's GDS::
    ECO before: fast setup WNS 2.500 ns TNS 0.000 ns, hold WNS 0.045 ns
    ECO after: slow setup WNS 0.418 ns TNS 0.000 ns, hold WNS 0.151 ns
 
-The worst setup slack went from -0.073 ns before the first
-round to +0.342 ns before the second, on sign-off's extraction.
+The worst setup slack went from -0.073 ns before the first round to
++0.342 ns before the second, on sign-off's extraction. The strict probe of
+the third round's GDS found 18 gate markers, which led to 9 pins. The antenna
+round put 9 diodes and rerouted 13 nets. Sign-off of the final database then
+passed, and the strict probe of the final GDS beside it found no marker::
+
+   PASS  electrical   28 of 28 items passed, 222 s
+   PASS  slack        60 of 60 items passed, 226 s
+   PASS  ir           2 of 2 items passed, 505 s
+   PASS  lvs          12 of 12 items passed, 986 s
+   PASS  drc          3 of 3 items passed, 1035 s
+   N/A   record       24 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lathe_rcu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   antenna probe: 0 gate markers over the cumulative metal ratio without a diode
+
+.. list-table:: Sign-off figures of runs 15, 16 and 18
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Run 15
+     - Run 16
+     - Run 18
+   * - Worst setup slack, ``func`` and ``bist`` at slow
+     - +0.054 ns
+     - -0.095 ns
+     - +0.297 ns
+   * - Worst setup slack, ``shift`` at slow
+     - +5.731 ns
+     - +5.494 ns
+     - +5.469 ns
+   * - Worst hold slack at fast and at slow
+     - +0.050 ns, +0.138 ns
+     - +0.048 ns, +0.215 ns
+     - +0.045 ns, +0.223 ns
+   * - Static drop, VDD and VSS
+     - 13.6 and 14.5 mV at 91.96 mW
+     - 15.0 mV worst at 90.84 mW
+     - 15.0 and 13.4 mV at 90.82 mW
+   * - Logic cells counted by sign-off, placed cells
+     - 29,398, not recorded
+     - 29,275, 55,331
+     - 29,275, 55,322
+   * - Slew at the SRAM clock pins
+     - within the limit
+     - 0.643 ns against 0.595 ns
+     - within the limit
+
+The own checks on sign-off's netlist and outputs passed, the depth-2 check
+and its damaged input among them::
+
+   FOUR-STATE PASS
+   QUEUE DEPTH PASS
+   SCAN PASS
+   BIST PASS
+   CURRENT DENSITY PASS
+   own faults: 5 caught, 0 missed
+   Scan enable: worst setup slack 5.498 ns at u_mbist.gen_group[2].b_one$_DFF_PN0_/SCE
+   Scan enable: worst hold slack 1.082 ns at lane[13].u_lane/slot[2].entry[55]$_DFF_P_/SCE
+   SRAM clock: 11 SRAMs, lead 0.127 to 0.620 ns on their own registers
+
+The scan shift found 16 chains, 15 of 721 flops and one of 448, and the
+memory BIST passed on all 11 macros in 10,278 cycles. The worst current
+density is 58.6% of the limit on a Metal1 VDD rail (Metal5 42.0%, TopMetal1
+15.8%, vias at most 16.4%). The SRAM clock lead at fast is -0.002 to
+0.320 ns. Run 18 took 120 minutes from its first ECO round to the end of the
+own checks, while run 17 shared the machine for its first 16 minutes.
+
+Not run on run 18's database: ``make views`` and its checks,
+``make clock-insertion``, ``make ir-pictures`` and a release run. Run 18 is
+not a one-go run from a clean clone, since its stages up to the routed
+database are run 17's.

@@ -386,6 +386,15 @@ parasitics.
      - +0.223 slow, +0.046 fast
      - 0
      - n/a
+   * - 18
+     - as above; three ECO rounds and the antenna round (9 diodes)
+     - antenna round, sign-off
+     - +0.297
+     - 0.00
+     - met (+0.045 worst, at fast)
+     - 0
+     - 0 router markers; DRC and LVS clean; SIGNOFF PASS; no gate over the
+       ratio in the strict deck
 Runs 13 and 14 are one ``make signoff`` each from a clean clone, with no
 manual step. Run 13 was stopped with its machine in its second ECO round,
 and its build was lost with the machine (``routed_run13.rst``). Run 14 took
@@ -400,7 +409,7 @@ clean clone and ended in SIGNOFF FAIL on a setup path and on the slew of one
 SRAM's clock pins. Run 17, from a clean clone with the SRAM clock fix, was
 stopped after its third ECO round, and run 18 took its build up to the routed
 database and ran the ECO rounds and everything after them with the weak-driver
-fix.
+fix, to SIGNOFF PASS.
 
 Run 12's figures from the detailed route on are sign-off's, on its own
 extraction, and its ECO figures are those of the whole ``signoff run`` on
@@ -412,11 +421,11 @@ rounds 75 and 41, the electrical stage 40, the third round 37 and the antenna
 stage 32 and 14 in its two runs, each with 7 or 8 more for the final report
 and GDS. ``lathe_rcu_congestion_run12.png`` is its global-route congestion.
 Its layout and IR pictures were replaced by later ones:
-``lathe_rcu_routed.png`` is run 15's final layout, after its antenna round,
+``lathe_rcu_routed.png`` is run 18's final layout, after its antenna round,
 and ``lathe_rcu_ir_vdd.png`` and ``lathe_rcu_ir_vss.png`` are run 15's static
 drop on Metal1, which the record "Peak-workload IR and current density"
 (``peak_power_ir.rst``) describes. ``signoff.csv`` is generated: ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``) wrote it from run 15's whole run on its final
+SIGNOFF_ARGS=--record``) wrote it from run 18's whole run on its final
 database, and sign-off's record check holds later runs to it.
 
 Run 10's detailed-route figures are sign-off's, on its own extraction of the

@@ -10,16 +10,16 @@ lathe_rcu,bench_workload_log_writes_per_cycle,1
 lathe_rcu,bench_workload_start_ns,28969
 lathe_rcu,bench_workload_stim_words_per_cycle,0.9938
 lathe_rcu,bench_workload_window_cycles,5151
-lathe_rcu,cell_area_um2,1.26642e+06
+lathe_rcu,cell_area_um2,1.25289e+06
 lathe_rcu,core_area_um2,4.86836e+06
 lathe_rcu,die_area_um2,5.00737e+06
-lathe_rcu,excepted_endpoints,28670
+lathe_rcu,excepted_endpoints,28644
 lathe_rcu,exceptions,29
-lathe_rcu,hold_slack_ns,0.049721
+lathe_rcu,hold_slack_ns,0.045496
 lathe_rcu,max_delays_ns,28.333
 lathe_rcu,period_ns,8.333
-lathe_rcu,power_mw,91.9617
-lathe_rcu,setup_slack_ns,0.053987
-lathe_rcu,synth_cells,30953
-lathe_rcu,timed_endpoints,89493
-lathe_rcu,wire_length_um,4.51647e+06
+lathe_rcu,power_mw,90.817
+lathe_rcu,setup_slack_ns,0.297458
+lathe_rcu,synth_cells,30838
+lathe_rcu,timed_endpoints,89471
+lathe_rcu,wire_length_um,4.54452e+06

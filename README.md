@@ -11,20 +11,22 @@ standard cells and 11 two-port SRAMs.
 
 ![Routed layout](runs/lathe_rcu_routed.png)
 
-The picture is the final routed block of run 15 (2830.56 um by 1769.04 um,
+The picture is the final routed block of run 18 (2830.56 um by 1769.04 um,
 supply wires hidden): the three SRAM strips in the north half, `u_seed` at
 the west end of the logic band, the lanes under the response pins and all
 529 signal pins on the south edge.
 
-**Sign-off status: the mended RTL is not signed off yet.** Run 18 is one
+**Sign-off status: SIGNOFF PASS on run 18.** Run 18 was one
 `make signoff SIGNOFF_ARGS=--record` at commit 2848465 on a copy of run 17's
 build up to the routed database. Run 17 had built those stages from a clean
-clone of the same RTL, flow and constraints, and run 18 runs every stage from
-the first ECO round on. At this version it had reached its antenna round
-with +0.327 ns of setup and +0.045 ns of hold slack on sign-off's extraction
-of its second ECO round, and had not yet reached sign-off. A one-go run of the whole flow from a
-clean clone at 2848465 has not been made yet. The targets table below still gives run 15's figures, of release 1.0's
-layout, and the record of runs 16 to 18 is `runs/routed_run18.rst`.
+clone of the same RTL, flow and constraints, and run 18 ran every stage from
+the first ECO round on. Sign-off passed with 29 checks, and the strict
+antenna probe of the final GDS found no gate over the ratio. Every own check passed: the scan shift through all 16 chains, the memory
+BIST of the 11 macros, the four-state simulation, the bench's `lone_site`
+run at a queue depth of 2, the current density and the five damaged inputs. A
+one-go run of the whole flow from a clean clone at 2848465 has not been made
+yet. The figures below are run 18's, and the record of runs 16 to 18 is
+`runs/routed_run18.rst`.
 
 **Release 1.0 (commit cbf7d3f) is the current release.** It has the two
 defects that commit 69f893d mends (see RTL freeze), so its fail log can lose
@@ -36,18 +38,18 @@ RTL. Release 1.0's record is `runs/release_1_0.rst`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.054 ns worst setup slack in `func` and `bist` at slow, +5.731 ns in `shift` with `scan_en` timed; sign-off, extracted parasitics | run 15 |
-| Hold at slow and fast, 50 ps uncertainty | worst +0.050 ns over all modes at slow, typical and fast (slow +0.138, fast +0.050 ns) | run 15 |
-| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks; port slack inside the setup figure above; `scan_en` met in `shift` with 5.724 ns of setup and 1.210 ns of hold slack at slow (`make scan-enable`) | run 15 |
-| Starting utilization 50% | 50.02% at the floorplan (frozen outline, see RTL freeze); die area 5,007,374 um2 within the locked goal | run 15 |
-| Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 1.13% (13.6 mV) on VDD and 1.21% (14.5 mV) on VSS at the peak workload's 91.96 mW (SRAM access power estimated from the Liberty energies), fed at the ten north taps | run 15 |
-| Grid and via current under 70% of the LEF's DC limit at 125 C | worst 62.2% of the limit (a Metal1 VSS rail), Metal5 42.7%, TopMetal1 16.1%, vias at most 17.6%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 15 |
-| DRC and LVS clean | DRC clean with the kit's main decks (0 markers; extra rules not run, see Tools), LVS clean, no router marker | run 15 |
+| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.297 ns worst setup slack in `func` and `bist` at slow, +5.469 ns in `shift` with `scan_en` timed; sign-off, extracted parasitics | run 18 |
+| Hold at slow and fast, 50 ps uncertainty | worst +0.045 ns over all modes at slow, typical and fast (slow +0.223, fast +0.045 ns) | run 18 |
+| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks; port slack inside the setup figure above; `scan_en` met in `shift` with 5.498 ns of setup and 1.082 ns of hold slack at slow (`make scan-enable`) | run 18 |
+| Starting utilization 50% | 50.01% at the floorplan (frozen outline, see RTL freeze); die area 5,007,374 um2 within the locked goal | run 18 |
+| Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 1.25% (15.0 mV) on VDD and 1.12% (13.4 mV) on VSS at the peak workload's 90.82 mW (SRAM access power estimated from the Liberty energies), fed at the ten north taps | run 18 |
+| Grid and via current under 70% of the LEF's DC limit at 125 C | worst 58.6% of the limit (a Metal1 VDD rail), Metal5 42.0%, TopMetal1 15.8%, vias at most 16.4%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 18 |
+| DRC and LVS clean | DRC clean with the kit's main decks (0 markers; extra rules not run, see Tools), LVS clean, no router marker | run 18 |
 | Response pin to fail flag at most four cycles | 4 cycles | bench `test=workload` |
 | Pattern of N shifts in at most N + 8 cycles | N + 8 in every timed pattern | bench `test=workload`, `test=mixed` at D = 1 and 16 |
-| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,953 after synthesis at a queue depth of 6; 29,398 counted by sign-off on the final netlist | run 15 |
+| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,838 after synthesis at a queue depth of 6; 29,275 counted by sign-off on the final netlist | run 18 |
 
-Figures from the bench are those of the whole `signoff run` in run 15's
+Figures from the bench are those of the whole `signoff run` in run 18's
 `make signoff`, as are the layout figures.
 
 ## Verification
