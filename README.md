@@ -16,23 +16,18 @@ supply wires hidden): the three SRAM strips in the north half, `u_seed` at
 the west end of the logic band, the lanes under the response pins and all
 529 signal pins on the south edge.
 
-**Sign-off status: SIGNOFF PASS on run 18.** Run 18 was one
-`make signoff SIGNOFF_ARGS=--record` at commit 2848465 on a copy of run 17's
-build up to the routed database. Run 17 had built those stages from a clean
-clone of the same RTL, flow and constraints, and run 18 ran every stage from
-the first ECO round on. Sign-off passed with 29 checks, and the strict
-antenna probe of the final GDS found no gate over the ratio. Every own check passed: the scan shift through all 16 chains, the memory
-BIST of the 11 macros, the four-state simulation, the bench's `lone_site`
-run at a queue depth of 2, the current density and the five damaged inputs. A
-one-go run of the whole flow from a clean clone at 2848465 has not been made
-yet. The figures below are run 18's, and the record of runs 16 to 18 is
-`runs/routed_run18.rst`.
+**Sign-off status: not signed off.** The design counts as signed off when
+one `make signoff` from a clean checkout gives SIGNOFF PASS and every own
+check passes. Run 18 gave SIGNOFF PASS with 29 checks and every own check
+passing, but it ran at commit 2848465 on a copy of run 17's build up to the
+routed database, so it was not such a run. The figures below are run 18's,
+and the record of runs 16 to 18 is `runs/routed_run18.rst`.
 
-**Release 1.0 (commit cbf7d3f) is the current release.** It has the two
-defects that commit 69f893d mends (see RTL freeze), so its fail log can lose
-entries at a queue depth below 6, and a `BIST_START` written just after
-`rst_core_n` falls can be lost. No release has yet been made from the mended
-RTL. Release 1.0's record is `runs/release_1_0.rst`.
+**Release 1.0 (commit cbf7d3f) is the only release.** Its RTL is that before
+commit 69f893d: its fail log can lose entries at a queue depth below 6, and a
+`BIST_START` whose update edge comes within two `clk_ring` edges after
+`rst_core_n` falls never runs. Its hand-off views come from run 15. Release
+1.0's record is `runs/release_1_0.rst`.
 
 ## Targets
 
@@ -125,25 +120,9 @@ utilization, and `FROZEN_DIE` in `flow/config.mk` holds it:
 | Die | 2,830.56 | 1,769.04 | 5.007 |
 | Core | 2,799.84 | 1,738.80 | 4.868 |
 
-The RTL changed once after the freeze, in commit 69f893d, to mend two
-defects of release 1.0 against "Lathe-RCU interface", each shown by a bench
-run that fails on release 1.0's RTL:
-
-- A queue of depth 2 whose site failed alone lost every third entry while
-  the log was empty (`test=lone_site` at depth 2). A new entry was requested
-  only a cycle after it was written, and a queue granted in a cycle asked
-  again only if it held a second entry. Each lane now gives the arbiter the
-  entry that arrives in the cycle as a request.
-- A `BIST_START` whose update edge came within two `clk_ring` edges after
-  `rst_core_n` fell never ran (`test=bist_after_reset`), because it rode in
-  the core's first copy after the reset, which ignored `BIST_START`. The
-  core's half of the configuration handshake no longer takes the core reset,
-  so every transfer is copied exactly once and every copy can start BIST.
-
-With the change the cells count 956,084 um2 (all 11,263 flops as scan flops)
-and the macros 1,478,431 um2, which is 50.01% of the same core. Runs 16 and
-17 laid the mended RTL out from synthesis in that outline
-(`runs/routed_run17.rst`).
+The RTL is that of commit 69f893d, its one change after the freeze. The
+outline holds it at 50.01% utilization (cells 956,084 um2 with all 11,263
+flops as scan flops, macros 1,478,431 um2).
 
 ## Test command
 
