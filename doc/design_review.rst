@@ -93,9 +93,9 @@ below. The fixed plan is the one described in "Lathe-RCU specification".
        by layer.
      - Congestion of the first global route (``runs/global_route.rst``) and
        the via-stack experiment (``runs/grid_via_stacks.rst``). Sign-off's IR
-       check on run 18's final database: 1.25% on VDD and 1.12% on VSS at
+       check on run 19's final database: 1.25% on VDD and 1.12% on VSS at
        peak power, 90.82 mW with the SRAM access power
-       (``runs/routed_run18.rst``).
+       (``runs/routed_run19.rst``).
    * - DR-9
      - Six stages from the injection read address to R3 put the compare read
        two cycles ahead of the stimulus read at D = 1, and a word could be
@@ -123,10 +123,10 @@ below. The fixed plan is the one described in "Lathe-RCU specification".
        channel area.
      - Hold after the clock tree, run 5 (``runs/scan_clock_tree.rst``):
        +0.054 ns at slow and +0.045 ns at fast with placement parasitics.
-       Sign-off's hold check on run 18's final database: +0.223 ns at slow
+       Sign-off's hold check on run 19's final database: +0.223 ns at slow
        and +0.045 ns at fast. The SRAM clock lead there is -0.002 ns to 0.320 ns at fast and 0.127 ns to 0.620 ns at slow,
        not the planned 0.3 ns (``make sram-clock``,
-       ``runs/routed_run18.rst``).
+       ``runs/routed_run19.rst``).
    * - DR-12
      - The SRAM read path was stated without the setup of the capture
        register. The 6.95 ns derated access, 0.45 ns setup and 0.25 ns
@@ -142,8 +142,8 @@ below. The fixed plan is the one described in "Lathe-RCU specification".
      - Minor
      - The fan-out stage has one buffer level.
      - Lane-copy fanout in the placed database (``runs/synthesis.rst``), and
-       sign-off's electrical check on run 15's final database (worst fanout
-       5 against the limit of 8, and no pin over its slew, capacitance or
+       sign-off's electrical check on run 19's final database (worst fanout
+       4 against the limit of 8, and no pin over its slew, capacitance or
        fanout limit in any mode or corner)
    * - DR-14
      - ``sg13g2_slgcp_1`` is on the flow platform's do-not-use list, while
@@ -153,7 +153,7 @@ below. The fixed plan is the one described in "Lathe-RCU specification".
        unsized, and the gating checks are timed.
      - Clock-gate count in the synthesized and placed netlists
        (``runs/synthesis.rst``). Sign-off's timing of the 200 gate enables on
-       run 15's final database: setup +0.761 ns at slow, hold +0.281 ns at
+       run 19's final database: setup +0.646 ns at slow, hold +0.174 ns at
        fast.
 
 A second reading of the plan, in which nothing was run, found five more

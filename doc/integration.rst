@@ -8,13 +8,9 @@ on the south edge and its ten supply taps on the north edge. The ports,
 frame formats and ring registers are given in "Lathe-RCU interface", and the
 budgets behind the constraints in "Lathe-RCU specification".
 
-The figures below come from the final database of run 18, written by its
-antenna round, with sign-off's extraction of that database, where the table
-names run 18. Run 18 is the block's sign-off run. The tables of the abstract's
-pins and taps, of the clock insertion and of the Liberty models name run 15,
-whose views they come from: ``make views`` and ``make clock-insertion`` have
-not been run on run 18's database. The pins and taps are placed by the same
-floorplan scripts in both runs.
+The figures below come from the final database of run 19, written by its
+antenna round, with sign-off's extraction of that database, and from the
+views that ``make views`` wrote from it. Run 19 is the block's sign-off run.
 
 Outline and placement
 ---------------------
@@ -54,10 +50,10 @@ interface", section "Ports", from west to east, and every bus runs from bit 0
 in the west. Each pin is a Metal2 rectangle 0.2 um wide and 1.0 um deep at
 the die edge (y = 0 to 1 um), on the Metal2 track grid. Neighbouring pins of
 a group are 4.80 um or 5.28 um apart, and groups are about 25 um apart. The
-table gives the pin centres from the abstract LEF of run 15, which match its
-database. Every centre in the table is unchanged from run 12.
+table gives the pin centres from the abstract LEF of run 19, which match its
+database.
 
-.. list-table:: Signal pins of run 15
+.. list-table:: Signal pins of run 19
    :header-rows: 1
    :widths: 26 8 10 56
 
@@ -174,7 +170,7 @@ supplies are both on ``VDD`` inside the block. Supply enters only at ten
 TopMetal1 pins on the north edge, five a rail, each 20 um wide and 5 um deep
 (y = 1,764.04 um to 1,769.04 um). These are the block's only supply pins.
 
-.. list-table:: Supply taps of run 15, unchanged from run 12
+.. list-table:: Supply taps of run 19
    :header-rows: 1
    :widths: 12 22 33 33
 
@@ -251,7 +247,7 @@ specification's limits apply at 1.25 times the peak power.
    * - 90.82 mW, sign-off's power with the SRAM access power added
      - 75.7
      - 94.6
-     - run 18
+     - run 19
 
 Spread evenly over five taps, a rail's current is a fifth of these figures.
 How it divides between the taps was not measured.
@@ -277,7 +273,7 @@ every tap held at the ideal supply, which leaves you the rest.
    * - Drop inside the block at the peak workload (90.82 mW), taps ideal
      - 1.25% (15.0 mV)
      - 1.12% (13.4 mV)
-     - run 18
+     - run 19
    * - Limit at peak power
      - 1.6% (19.2 mV)
      - 1.6% (19.2 mV)
@@ -285,11 +281,11 @@ every tap held at the ideal supply, which leaves you the rest.
    * - Left for the chip's grid up to the taps, at peak power
      - 0.35% (4.2 mV)
      - 0.48% (5.8 mV)
-     - run 18
+     - run 19
    * - Left for the chip's grid up to the taps, at 1.25 times peak power
      - 0.44% (5.3 mV)
      - 0.60% (7.3 mV)
-     - run 18
+     - run 19
 
 Your share is the drop to the worst tap of each rail, counted with the
 block's current and with whatever else your grid carries through the same
@@ -302,9 +298,9 @@ corner. Sign-off's power counts an SRAM access under the Liberty condition of
 the port's enables as if those pins switched independently, while the SRAM
 wrappers tie them together. Its own count therefore holds about half the SRAM
 access power (16.67 of 35.24 mW in run 15), as the record "Peak-workload IR
-and current density" shows. Runs 14 to 18 add the missing 18.55 mW to the SRAMs
-through the ``power.macro_mw`` setting, and the drop was computed at the sum,
-90.82 mW in run 18. The SRAM share rests on the typical Liberty alone and is an
+and current density" shows. The sign-off configuration adds the missing
+18.55 mW to the SRAMs through the ``power.macro_mw`` setting, and the drop was
+computed at the sum, 90.82 mW in run 19. The SRAM share rests on the typical Liberty alone and is an
 estimate. Note also that the drop inside the SRAMs is not part of the block's
 figure, because the SRAMs enter the grid analysis as their abstracts.
 
@@ -316,8 +312,9 @@ Clocks
 every register. The port budgets of the specification count from the mean
 clock arrival at the block's registers, and the constraints reference every
 port delay to that mean. Only the skew of the port register from the mean is
-charged to the port, and the registers on port paths lie within 0.404 ns of
-the mean (run 15, slow corner).
+charged to the port. At the slow corner the 503 ``clk_core`` registers on
+port paths lie within 0.389 ns of the mean and the 37 ``clk_ring`` registers
+within 0.137 ns (sign-off's clock check, run 19).
 
 Your clock tree must therefore reach the block's clock pin ahead of your own
 registers by the block's mean insertion delay, so that the block's registers
@@ -326,7 +323,7 @@ tree tool the mean in the table as the insertion delay of the block's clock
 pin. A difference between your registers' clock and the block's mean counts
 against your side of the port budgets.
 
-.. list-table:: Clock insertion delay from the pin, run 15
+.. list-table:: Clock insertion delay from the pin, run 19
    :header-rows: 1
    :widths: 16 9 8 8 8 8 9 20 14
 
@@ -342,82 +339,82 @@ against your side of the port budgets.
    * - ``clk_core``
      - slow
      - 10,815
-     - 2.356
-     - 2.657
-     - 3.192
-     - 0.836
-     - 0.238 to 0.302
-     - 0.224
+     - 2.192
+     - 2.433
+     - 2.927
+     - 0.735
+     - 0.253 to 0.310
+     - 0.234
    * - ``clk_core``
      - typical
      - 10,815
-     - 1.502
-     - 1.686
-     - 2.105
-     - 0.604
-     - 0.134 to 0.191
-     - 0.206
+     - 1.394
+     - 1.550
+     - 1.910
+     - 0.516
+     - 0.145 to 0.195
+     - 0.215
    * - ``clk_core``
      - fast
      - 10,815
-     - 1.028
-     - 1.149
-     - 1.486
-     - 0.458
-     - 0.077 to 0.128
-     - 0.188
+     - 0.945
+     - 1.057
+     - 1.328
+     - 0.383
+     - 0.083 to 0.129
+     - 0.196
    * - ``clk_ring``
      - slow
      - 448
-     - 1.470
-     - 1.535
-     - 1.655
-     - 0.185
-     - 0.121
-     - 0.089
+     - 1.331
+     - 1.469
+     - 1.606
+     - 0.276
+     - 0.106
+     - 0.078
    * - ``clk_ring``
      - typical
      - 448
-     - 0.943
-     - 0.993
-     - 1.038
-     - 0.096
-     - 0.075
-     - 0.082
+     - 0.870
+     - 0.956
+     - 1.010
+     - 0.140
+     - 0.065
+     - 0.072
    * - ``clk_ring``
      - fast
      - 448
-     - 0.644
-     - 0.677
-     - 0.706
-     - 0.062
-     - 0.047
-     - 0.076
+     - 0.599
+     - 0.656
+     - 0.689
+     - 0.091
+     - 0.042
+     - 0.067
    * - SRAM clock pins on ``clk_core``
      - slow
      - 44
-     - 2.057
-     - 2.399
-     - 2.739
-     - 0.682
+     - 1.905
+     - 2.107
+     - 2.286
+     - 0.381
      -
      -
    * - SRAM clock pins on ``clk_core``
      - typical
      - 44
-     - 1.308
-     - 1.521
-     - 1.766
-     - 0.458
+     - 1.231
+     - 1.346
+     - 1.441
+     - 0.210
      -
      -
    * - SRAM clock pins on ``clk_core``
      - fast
      - 44
-     - 0.900
-     - 1.042
-     - 1.224
-     - 0.324
+     - 0.821
+     - 0.924
+     - 1.012
+     - 0.191
      -
      -
 
@@ -448,7 +445,7 @@ The Liberty views carry the block's own insertion on the clock pins as
 they leave out the input driver. Your timing with those views checks the
 ports. The table above is for building your tree.
 
-.. list-table:: Clock tree paths in the Liberty views of run 15
+.. list-table:: Clock tree paths in the Liberty views of run 19
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -459,14 +456,17 @@ ports. The table above is for building your tree.
      - Fast (ns)
    * - ``clk_core``
      - min, max
-     - 1.725, 2.860
-     - 1.135, 1.933
-     - 0.808, 1.394
+     - 1.560, 2.582
+     - 1.052, 1.730
+     - 0.727, 1.233
    * - ``clk_ring``
      - min, max
-     - 1.289, 1.472
-     - 0.840, 0.936
-     - 0.590, 0.652
+     - 1.169, 1.443
+     - 0.779, 0.918
+     - 0.550, 0.641
+
+The figures are those of the rising edge (``cell_rise``). The falling edge
+differs from them by at most 0.090 ns.
 
 Resets and test mode
 --------------------
@@ -513,7 +513,7 @@ holds flops of one clock domain only and never ends on the first stage of a
 synchronizer. Each chain begins at a buffer at its ``scan_in`` pin and ends
 at a buffer at its ``scan_out`` pin.
 
-.. list-table:: Scan chains of run 18
+.. list-table:: Scan chains of run 19
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -532,7 +532,7 @@ at a buffer at its ``scan_out`` pin.
 
 The chains hold all 11,263 flops, so a full load takes 721 shift cycles, or
 14.4 us at the 20 ns shift period. The scan check shifted a pattern through
-all 16 chains of the final netlist and read back every flop (run 18).
+all 16 chains of the final netlist and read back every flop (run 19).
 
 To shift, set ``test_mode`` and ``scan_en`` high, hold both resets high
 (inactive, since in test mode they act on the flops directly) and run both
@@ -541,18 +541,16 @@ gate, so every gated clock runs while it is high. The chains never cross
 between the clocks, so the two clocks need no phase relation in shift.
 
 ``scan_en`` drives 11,463 pins (the scan enables of the flops and the test
-enables of the 200 clock gates). The scan stitch of run 18 built a buffer
-tree for each clock domain under its port buffer, four levels deep for
-``clk_core`` and three for ``clk_ring``. The specification gives every port
-8 ns of the 20 ns shift period, which leaves the tree 20 - 8 - 0.25 =
-11.75 ns inside the block. Run 12's constraints held ``scan_en`` at 1 in
-``shift``, so its sign-off did not time it. From run 13 ``shift`` leaves it
-free, and run 14 was the first run whose sign-off timed its paths to every
-enable against both clocks, together with the capture paths at 20 ns. The
-figures in the table come from ``make scan-enable`` on the final database
+enables of the 200 clock gates). The scan stitch builds a buffer tree for
+each clock domain under its port buffer, four levels deep for ``clk_core``
+and three for ``clk_ring``. The specification gives every port 8 ns of the
+20 ns shift period, which leaves the tree 20 - 8 - 0.25 = 11.75 ns inside the
+block. ``shift`` leaves ``scan_en`` free, so sign-off times its paths to
+every enable against both clocks, together with the capture paths at 20 ns.
+The figures in the table come from ``make scan-enable`` on the final database
 with sign-off's extraction.
 
-.. list-table:: ``scan_en`` timing in ``shift``, run 18
+.. list-table:: ``scan_en`` timing in ``shift``, run 19
    :header-rows: 1
    :widths: 40 30 30
 
@@ -616,11 +614,11 @@ longest group sets the run time.
    * - Whole test, ``ing_ready`` low from the command to the end
      -
      - 10,278 (85.6 us)
-     - netlist simulation, run 18
+     - netlist simulation, run 19
    * - ``BIST_DONE`` read on the ring after the start command
      -
      - 10,601
-     - netlist simulation, run 18
+     - netlist simulation, run 19
    * - Specified bound
      -
      - 40,000
@@ -691,7 +689,7 @@ nearest that mean, and propagates the clocks. It bounds the crossings between
 the two clocks and the reset paths with maximum delays, each with its reason
 as a comment. Each SDC was read back in a fresh OpenROAD session with the
 views alone (``make views-check``): every command matched its objects and no
-endpoint was left unconstrained (run 15). Use the SDC of a mode with the
+endpoint was left unconstrained (run 19). Use the SDC of a mode with the
 netlist and SPEF to time the block alone, or to time across it flat.
 
 The Liberty models are the functional view. They have no arcs for
@@ -704,9 +702,9 @@ timer drops their clock-tree delay.
 The models leave out the block's 5% on-chip variation and the slew that the
 input driver puts on ``clk_core``, so they are optimistic against the block's
 own timing. ``make views-arcs`` compares them with the block on sign-off's
-extraction, at the worst pin of each port (run 15).
+extraction, at the worst pin of each port (run 19).
 
-.. list-table:: Model against block, slow corner, run 15 (ns)
+.. list-table:: Model against block, slow corner, run 19 (ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -715,39 +713,66 @@ extraction, at the worst pin of each port (run 15).
      - Block
      - Difference
    * - ``resp_data`` setup
-     - -0.308
-     - -0.219
+     - -0.586
+     - -0.496
      - -0.089
    * - ``resp_data`` hold
-     - 1.599
-     - 1.840
-     - -0.241
+     - 1.489
+     - 1.706
+     - -0.217
+   * - ``ing_data`` setup
+     - -0.632
+     - -0.491
+     - -0.141
    * - ``egr_ready`` setup
-     - 0.895
-     - 1.121
-     - -0.227
+     - 0.891
+     - 1.113
+     - -0.222
    * - ``ing_ready`` clock to output, max
-     - 3.554
-     - 3.860
-     - -0.305
-   * - ``flag_valid`` clock to output, max
      - 3.470
-     - 3.770
-     - -0.300
+     - 3.767
+     - -0.297
+   * - ``ing_ready`` clock to output, min
+     - 3.348
+     - 3.292
+     - +0.056
+   * - ``flag_valid`` clock to output, max
+     - 3.054
+     - 3.329
+     - -0.274
+   * - ``flag_valid`` clock to output, min
+     - 2.981
+     - 2.941
+     - +0.039
    * - ``egr_valid`` clock to output, max
-     - 3.786
-     - 4.012
-     - -0.225
+     - 3.366
+     - 3.574
+     - -0.207
+   * - ``egr_valid`` clock to output, min
+     - 3.246
+     - 3.119
+     - +0.127
    * - ``stim_valid`` clock to output, max
-     - 3.600
-     - 3.906
-     - -0.307
+     - 3.457
+     - 3.752
+     - -0.295
+   * - ``ring_out`` clock to output, max
+     - 2.456
+     - 2.644
+     - -0.188
 
-At typical the differences are at most 0.17 ns and at fast at most 0.13 ns.
-Each output has one clock-to-output arc, so the model is later than the
-block's earliest output by up to 0.15 ns at slow, which is optimistic for
-hold at your registers. Derate the arcs by your own on-chip variation, or
-time the block flat with the netlist and SPEF where the margin matters.
+The setup and hold figures leave out the constraints' clock uncertainty, and
+each is the worst pin of its bus. On the buses the largest difference is
+-0.089 ns for ``resp_data`` setup, -0.254 ns for ``resp_data`` hold and
+-0.143 ns for ``ing_data`` setup. 44 ``ing_data`` pins have no setup path in
+the block or in the model. At typical the differences are at most 0.162 ns
+and at fast at most 0.104 ns. Each output has one clock-to-output arc in the
+model, so its minimum is later than the block's earliest output by up to
+0.127 ns at slow (``egr_valid``), which is optimistic for hold at your
+registers. Derate the arcs by your own on-chip variation, or time the block
+flat with the netlist and SPEF where the margin matters. Timed on the views'
+own SPEF without the driving cell and the derates, the block and the model
+agree within 0.006 ns at every pin.
 
 Known limits
 ------------
@@ -761,8 +786,8 @@ Known limits
      - Run
    * - The Liberty models leave out the block's 5% on-chip variation and the
        ``clk_core`` driver slew (see Views and modes).
-     - up to 0.31 ns early on clock to output at slow
-     - run 15
+     - up to 0.30 ns early on clock to output at slow
+     - run 19
    * - The kit ships the SRAMs' fast model at -55 C only, so the fast corner
        pairs it with the standard cells at -40 C.
      -
@@ -773,24 +798,24 @@ Known limits
        clock needs a larger hold uncertainty, time the block flat with it.
      - Lead 0.127 to 0.620 ns at slow and -0.002 to 0.320 ns at fast.
        Worst hold +0.045 ns at fast.
-     - run 18
+     - run 19
    * - DRC at sign-off ran the kit's main decks only. The extra rules were not
        run on the final layout, because two of their decks had not finished
        after two hours on run 10. Your chip-level DRC with the extra rules is
        the first to cover them on this layout.
      - 0 markers with the main decks
-     - run 18
+     - run 19
    * - Sign-off's antenna check reads the SRAMs as their LEFs and leaves out
        the metal inside their pins. The project's own stricter probe of the
        kit's antenna deck, which is not a sign-off check, covers that gap.
        The flow runs it on the third ECO round's GDS and puts a diode on each
-       net that it finds over the ratio (9 in run 18), then runs it again on
+       net that it finds over the ratio (9 in run 19), then runs it again on
        the final GDS. The abstract LEF carries no antenna figures for its
        pins, so check the nets that you connect to the block on the merged
        GDS.
      - 0 gate markers in the probe of the final GDS against the kit's ratio
        of 200. 0 nets over the ratio in sign-off's check.
-     - run 18
+     - run 19
    * - The power and the static drop rest on the peak workload at the typical
        corner, with the SRAMs as abstracts in the grid. Sign-off's own count
        holds about half the SRAM access power, and the rest is added as an
@@ -798,22 +823,21 @@ Known limits
        clock-pin slew was judged at the typical corner only.
      - 90.82 mW, of which 18.55 mW is the added estimate. Clock-pin slew at
        most 143.2 ps.
-     - run 18
+     - run 19
    * - The scan check and the memory BIST check simulate the final netlist
        with the kit's behavioural SRAM model and cell models without delays.
        They prove the chains and the BIST connections, not timing. No ATPG was
        run, and the testbench does not exercise scan or ``test_mode``.
      - 11,263 of 11,263 flops shifted and 11 of 11 SRAMs passed. Fault
        coverage not measured.
-     - run 18
+     - run 19
    * - ``scan_en`` is timed at sign-off in ``shift`` only, with the capture
-       paths at 20 ns. In run 12 it was held by case analysis and not
-       timed.
+       paths at 20 ns.
      - setup +5.498 ns and hold +1.082 ns at slow, hold +0.463 ns at fast
-     - run 18
+     - run 19
    * - The share of the supply current at each tap was not measured.
      - not measured
      -
    * - The SDCs were read back at the slow corner only.
      -
-     - run 15
+     - run 19

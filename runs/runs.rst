@@ -395,6 +395,25 @@ parasitics.
      - 0
      - 0 router markers; DRC and LVS clean; SIGNOFF PASS; no gate over the
        ratio in the strict deck
+   * - 19
+     - ``make signoff`` in a fresh clone at c99d4f3 (flow of run 18), empty
+       build folder
+     - ECO round 2, before (sign-off's parasitics)
+     - +0.342
+     - 0.00
+     - +0.223 slow, +0.046 fast
+     - 0
+     - n/a
+   * - 19
+     - as above; three ECO rounds and the antenna round (9 diodes)
+     - antenna round, sign-off
+     - +0.297
+     - 0.00
+     - met (+0.045 worst, at fast)
+     - 0
+     - 0 router markers; DRC and LVS clean; SIGNOFF PASS; no gate over the
+       ratio in the strict deck
+
 Runs 13 and 14 are one ``make signoff`` each from a clean clone, with no
 manual step. Run 13 was stopped with its machine in its second ECO round,
 and its build was lost with the machine (``routed_run13.rst``). Run 14 took
@@ -409,7 +428,10 @@ clean clone and ended in SIGNOFF FAIL on a setup path and on the slew of one
 SRAM's clock pins. Run 17, from a clean clone with the SRAM clock fix, was
 stopped after its third ECO round, and run 18 took its build up to the routed
 database and ran the ECO rounds and everything after them with the weak-driver
-fix, to SIGNOFF PASS.
+fix, to SIGNOFF PASS. Run 19 is the sign-off run of that RTL: one
+``make signoff`` from a fresh clone with an empty build folder, 138 minutes
+to SIGNOFF PASS with every own check passing, and every figure equal to run
+18's (``routed_run19.rst``).
 
 Run 12's figures from the detailed route on are sign-off's, on its own
 extraction, and its ECO figures are those of the whole ``signoff run`` on
@@ -421,12 +443,14 @@ rounds 75 and 41, the electrical stage 40, the third round 37 and the antenna
 stage 32 and 14 in its two runs, each with 7 or 8 more for the final report
 and GDS. ``lathe_rcu_congestion_run12.png`` is its global-route congestion.
 Its layout and IR pictures were replaced by later ones:
-``lathe_rcu_routed.png`` is run 18's final layout, after its antenna round,
+``lathe_rcu_routed.png`` is run 19's final layout, after its antenna round
+(``make routed-picture`` wrote the same bytes on run 18's database),
 and ``lathe_rcu_ir_vdd.png`` and ``lathe_rcu_ir_vss.png`` are run 15's static
 drop on Metal1, which the record "Peak-workload IR and current density"
 (``peak_power_ir.rst``) describes. ``signoff.csv`` is generated: ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``) wrote it from run 18's whole run on its final
-database, and sign-off's record check holds later runs to it.
+SIGNOFF_ARGS=--record``) wrote it from run 19's whole run on its final
+database (the same figures as run 18's), and sign-off's record check holds
+later runs to it.
 
 Run 10's detailed-route figures are sign-off's, on its own extraction of the
 routed database before the ECO (``routed_run10.rst``). Its global route took
@@ -482,5 +506,7 @@ Records
   the scan and memory BIST results of the released netlist.
 - ``routed_run18.rst``: runs 16 to 18, the mended RTL, the SRAM clock slew
   and the ``egr_ready`` path that run 16 missed, and the two ECO changes.
+- ``routed_run19.rst``: run 19, the sign-off run of the mended RTL from a
+  fresh clone, with the views and the clock insertion of its database.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.

@@ -11,40 +11,41 @@ standard cells and 11 two-port SRAMs.
 
 ![Routed layout](runs/lathe_rcu_routed.png)
 
-The picture is the final routed block of run 18 (2830.56 um by 1769.04 um,
+The picture is the final routed block of run 19 (2830.56 um by 1769.04 um,
 supply wires hidden): the three SRAM strips in the north half, `u_seed` at
 the west end of the logic band, the lanes under the response pins and all
 529 signal pins on the south edge.
 
-**Sign-off status: not signed off.** The design counts as signed off when
-one `make signoff` from a clean checkout gives SIGNOFF PASS and every own
-check passes. Run 18 gave SIGNOFF PASS with 29 checks and every own check
-passing, but it ran at commit 2848465 on a copy of run 17's build up to the
-routed database, so it was not such a run. The figures below are run 18's,
-and the record of runs 16 to 18 is `runs/routed_run18.rst`.
+**Sign-off status: SIGNOFF PASS on run 19.** Run 19 is one
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit c99d4f3 with
+an empty build folder. It gave SIGNOFF PASS with 28 checks passed and every
+own check passing. Its lock check was not applicable, since no copy of the
+lock stood beside the clone, so run 19 compared nothing against the lock.
+The figures below are run 19's, and its record is `runs/routed_run19.rst`.
 
 **Release 1.0 (commit cbf7d3f) is the only release.** Its RTL is that before
 commit 69f893d: its fail log can lose entries at a queue depth below 6, and a
 `BIST_START` whose update edge comes within two `clk_ring` edges after
 `rst_core_n` falls never runs. Its hand-off views come from run 15. Release
-1.0's record is `runs/release_1_0.rst`.
+1.0's record is `runs/release_1_0.rst`. The hand-off views of run 19's
+database are described in `doc/integration.rst`.
 
 ## Targets
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.297 ns worst setup slack in `func` and `bist` at slow, +5.469 ns in `shift` with `scan_en` timed; sign-off, extracted parasitics | run 18 |
-| Hold at slow and fast, 50 ps uncertainty | worst +0.045 ns over all modes at slow, typical and fast (slow +0.223, fast +0.045 ns) | run 18 |
-| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks; port slack inside the setup figure above; `scan_en` met in `shift` with 5.498 ns of setup and 1.082 ns of hold slack at slow (`make scan-enable`) | run 18 |
-| Starting utilization 50% | 50.01% at the floorplan (frozen outline, see RTL freeze); die area 5,007,374 um2 within the locked goal | run 18 |
-| Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 1.25% (15.0 mV) on VDD and 1.12% (13.4 mV) on VSS at the peak workload's 90.82 mW (SRAM access power estimated from the Liberty energies), fed at the ten north taps | run 18 |
-| Grid and via current under 70% of the LEF's DC limit at 125 C | worst 58.6% of the limit (a Metal1 VDD rail), Metal5 42.0%, TopMetal1 15.8%, vias at most 16.4%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 18 |
-| DRC and LVS clean | DRC clean with the kit's main decks (0 markers; extra rules not run, see Tools), LVS clean, no router marker | run 18 |
+| 120 MHz at slow, 1.08 V, 125 C with 5% OCV, 250 ps setup uncertainty | +0.297 ns worst setup slack in `func` and `bist` at slow, +5.469 ns in `shift` with `scan_en` timed; sign-off, extracted parasitics | run 19 |
+| Hold at slow and fast, 50 ps uncertainty | worst +0.045 ns over all modes at slow, typical and fast (slow +0.223, fast +0.045 ns) | run 19 |
+| Port budgets: responses, stimulus, flags 3.3 ns; ingress, egress 4.2 ns; ring 22 ns; 8 ns in shift | constraints accepted by sign-off's sdc, constrained and exceptions checks; port slack inside the setup figure above; `scan_en` met in `shift` with 5.498 ns of setup and 1.082 ns of hold slack at slow (`make scan-enable`) | run 19 |
+| Starting utilization 50% | 50.01% at the floorplan (frozen outline, see RTL freeze); die area 5,007,374 um2 within the locked goal | run 19 |
+| Static IR drop within 2% per rail at 1.25 times peak power (limit 1.6% at peak) | 1.25% (15.0 mV) on VDD and 1.12% (13.4 mV) on VSS at the peak workload's 90.82 mW (SRAM access power estimated from the Liberty energies), fed at the ten north taps | run 19 |
+| Grid and via current under 70% of the LEF's DC limit at 125 C | worst 58.6% of the limit (a Metal1 VDD rail), Metal5 42.0%, TopMetal1 15.8%, vias at most 16.4%, at 1.25 times the IR run's current (`scripts/check_current_density.py`) | run 19 |
+| DRC and LVS clean | DRC clean with the kit's main decks (0 markers; extra rules not run, see Tools), LVS clean, no router marker | run 19 |
 | Response pin to fail flag at most four cycles | 4 cycles | bench `test=workload` |
 | Pattern of N shifts in at most N + 8 cycles | N + 8 in every timed pattern | bench `test=workload`, `test=mixed` at D = 1 and 16 |
-| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,838 after synthesis at a queue depth of 6; 29,275 counted by sign-off on the final netlist | run 18 |
+| About 32,000 standard cells (fail-capture queue of 2 to 6) | 30,838 after synthesis at a queue depth of 6; 29,275 counted by sign-off on the final netlist | run 19 |
 
-Figures from the bench are those of the whole `signoff run` in run 18's
+Figures from the bench are those of the whole `signoff run` in run 19's
 `make signoff`, as are the layout figures.
 
 ## Verification
