@@ -96,6 +96,8 @@ Sign-off
 Sign-off's lock check was not applicable in run 19: it compares the locked
 limits only where a copy of the lock stands beside the checkout, and the
 clone had none, so it compared nothing. That is not a pass of the check.
+The release run on run 19's build had a copy of the lock beside the clone,
+and its lock check passed (``release_1_1.rst``).
 
 ``runs/signoff.csv``, which ``--record`` wrote, is identical to run 18's, and
 ``make routed-picture`` on run 19's final database wrote a

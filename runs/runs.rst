@@ -508,5 +508,7 @@ Records
   and the ``egr_ready`` path that run 16 missed, and the two ECO changes.
 - ``routed_run19.rst``: run 19, the sign-off run of the mended RTL from a
   fresh clone, with the views and the clock insertion of its database.
+- ``release_1_1.rst``: release 1.1, the release run on run 19's build and
+  the scan and memory BIST results of the released netlist.
 - ``placement_timing.rst``: runs 1 to 4, with the floorplan figures, the worst
   paths and the SRAM read paths.

@@ -20,15 +20,21 @@ the west end of the logic band, the lanes under the response pins and all
 `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit c99d4f3 with
 an empty build folder. It gave SIGNOFF PASS with 28 checks passed and every
 own check passing. Its lock check was not applicable, since no copy of the
-lock stood beside the clone, so run 19 compared nothing against the lock.
-The figures below are run 19's, and its record is `runs/routed_run19.rst`.
+lock stood beside the clone; the release run on its build compared the lock
+and passed. The figures below are run 19's, and its record is
+`runs/routed_run19.rst`.
 
-**Release 1.0 (commit cbf7d3f) is the only release.** Its RTL is that before
-commit 69f893d: its fail log can lose entries at a queue depth below 6, and a
-`BIST_START` whose update edge comes within two `clk_ring` edges after
-`rst_core_n` falls never runs. Its hand-off views come from run 15. Release
-1.0's record is `runs/release_1_0.rst`. The hand-off views of run 19's
-database are described in `doc/integration.rst`.
+**Release 1.1 (commit 70ee383) is the current release.** It is run 19's
+build at a commit that differs from run 19's only in `README.md`, `doc/`
+and `runs/`, and sign-off's release run on that build gave SIGNOFF PASS with
+30 checks passed, the lock and record checks among them, and every own check
+passing. Its hand-off views come from `make views` on run 19's database, and
+its record is `runs/release_1_1.rst`.
+
+Release 1.0 (commit cbf7d3f) has the RTL before commit 69f893d: its fail log
+can lose entries at a queue depth below 6, and a `BIST_START` whose update
+edge comes within two `clk_ring` edges after `rst_core_n` falls never runs.
+Its record is `runs/release_1_0.rst`.
 
 ## Targets
 
