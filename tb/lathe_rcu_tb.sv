@@ -23,6 +23,7 @@ module lathe_rcu_tb;
   localparam int BIST_READY_CYCLES = 3;
   localparam real BIST_RESET_HOLD_NS = 2000.0;
   localparam real RING_PERIOD_NS = 50.0;
+  localparam logic [39:0] RING_CHAIN_RESET = 40'h0;
   localparam logic [31:0] STATUS_AT_REST = 32'h0000_0042;
 
   // Ports
@@ -1802,7 +1803,13 @@ module lathe_rcu_tb;
     ring_exchange(40'h0, chain_reset);
     ring_idle();
     note($sformatf("ring chain after reset: %h", chain_reset));
-    early_command = ring_command(1'b1, REG_SITE_ENABLE, {16'h0, 16'hA5C0 | {14'h0, ~chain_reset[39:38]}});
+
+    // Compare every field, the address and write bit too
+    if (chain_reset !== RING_CHAIN_RESET) begin
+      fail($sformatf("ring chain after reset reads %h (write %b, address %h, data %h), expected %h",
+                     chain_reset, chain_reset[39], chain_reset[38:32], chain_reset[31:0], RING_CHAIN_RESET));
+    end
+    early_command = ring_command(1'b1, REG_SITE_ENABLE, {16'h0, 16'hA5C0 | {14'h0, ~RING_CHAIN_RESET[39:38]}});
     ring_reset_pulse(1);
     ring_shift = 1'b1;
     ring_in = early_command[0];
@@ -1810,7 +1817,7 @@ module lathe_rcu_tb;
       ring_edge(1'b1, 1'b0, 1'b0, early_command[bit_index], seen);
     end
     ring_commit();
-    ring_settings.site_enable = {early_command[15:2], chain_reset[39:38]};
+    ring_settings.site_enable = {early_command[15:2], RING_CHAIN_RESET[39:38]};
     check_configuration();
 
     // Settings writes against a pattern start

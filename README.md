@@ -22,7 +22,8 @@ an empty build folder. It gave SIGNOFF PASS with 28 checks passed and every
 own check passing. Its lock check was not applicable, since no copy of the
 lock stood beside the clone; the release run on its build compared the lock
 and passed. The figures below are run 19's, and its record is
-`runs/routed_run19.rst`.
+`runs/routed_run19.rst`. Since run 19 the bench has one check more (the ring
+chain read out after a ring reset), and the RTL and flow are unchanged.
 
 **Release 1.1 (commit 70ee383) is the current release.** It is run 19's
 build at a commit that differs from run 19's only in `README.md`, `doc/`
@@ -86,24 +87,31 @@ the update edge of `SITE_ENABLE` and `MASK_DISABLE` writes at D = 16 and
 D = 1. Each pattern must keep one value for all its shifts, the next pattern
 must take the new one, and the latest write that a pattern still takes must
 move with D, as latching at the pattern's start in the compare stream
-requires. The workload run also reports its activity in the power window as
-figures (ingress beats, stimulus words, fail-log writes and egress beats a
-cycle, and the share of compared bits that fail).
+requires.
+After a ring reset, `test=ring_reset` also shifts the whole 40-bit chain out
+from the third `clk_ring` edge and requires every bit to read 0, the write bit
+and the address field as well as the data field. The workload run also reports
+its activity in the power window as figures (ingress beats, stimulus words,
+fail-log writes and egress beats a cycle, and the share of compared bits that
+fail).
 
-`test=lone_site` enables one site at a time (0, 7 and 15) and makes it fail
-on all 1,024 shifts of a pattern and then in bursts of 1 to 16 shifts. Every
+`test=lone_site` enables one site at a time (0, 7 and 15) and makes it fail on
+all 1,024 shifts of a pattern and then in bursts of 1 to 16 shifts. Every
 failing shift must reach egress in shift order, entries whose flags came in
 consecutive cycles must leave in consecutive cycles, and `DROP_COUNT` must
 stay at 0. `make check-queue-depth` (`scripts/sim_queue_depth.sh`) runs the
 same test with `FAIL_QUEUE_DEPTH` set to 2 in a copy of the RTL, since the
-bench cannot set a parameter. `test=bist_after_reset` gives the update edge
-of a `BIST_START` write at each of the first eight `clk_ring` edges after
-`rst_core_n` falls, with the reset held for 2 us or released before the
-update edge. At each point `ing_ready` must fall within its bound and the
-BIST must start. At four of the points the whole BIST must end with
-`BIST_DONE` and `BIST_PASS`, and at the other twelve a second core reset
-cuts it short to save simulation time. No start may run twice, also when
-the core is reset just after it took the start.
+bench cannot set a parameter. It builds the bench without the 1 ns time unit
+that sign-off's bench build gives, so `clk_core` runs at 8 time units a period
+there against 50 for `clk_ring`, not at 8.333. The same run built with the
+1 ns unit also passes, but the check does not run it that way.
+`test=bist_after_reset` gives the update edge of a `BIST_START` write at each
+of the first eight `clk_ring` edges after `rst_core_n` falls, with the reset
+held for 2 us or released before the update edge. At each point `ing_ready`
+must fall within its bound and the BIST must start. At four of the points the
+whole BIST must end with `BIST_DONE` and `BIST_PASS`, and at the other twelve
+a second core reset cuts it short to save simulation time. No start may run
+twice, also when the core is reset just after it took the start.
 
 The bench does not check the saturation of `INVALID_SEED_COUNT` and
 `FRAME_ERROR_COUNT` at 65,535, the lag of the ring handshake for any write but
